@@ -30,7 +30,7 @@ set ::timing_views     1
 set ::clock_tree_built [expr {$stage ne "place"}]
 read_constraints $sdc
 if {[file exists $results/$stage.spef]} {
-  read_spef $results/$stage.spef
+  read_extracted $results/$stage.spef
 } else {
   estimate_parasitics -placement
 }

@@ -12,11 +12,10 @@ file mkdir $reports
 # ------------------------------------------------------------------------------
 # Repair on extracted wires
 # ------------------------------------------------------------------------------
-# Global routes foretell long wires on Metal5 with too little capacitance,
-# so paths that met the margin there can miss once routed. Those that miss
-# the margin on the extracted wires are repaired, and only the nets that the
-# repair touched are routed again.
-read_spef $results/route.spef
+# Paths that met the margin at global route can still miss on the extracted
+# wires. Those that miss this stage's margin are repaired, and only the nets
+# that the repair touched are routed again.
+read_extracted $results/route.spef
 set slow [lindex $timing_corners 0]
 if {[with_setup_controls {worst_slack -max -corner $slow}] < $final_setup_margin} {
   global_route -start_incremental
@@ -124,7 +123,7 @@ write_verilog $results/final.v
 # ------------------------------------------------------------------------------
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $results/final.spef
-read_spef $results/final.spef
+read_extracted $results/final.spef
 
 hold_scan_controls
 foreach corner [lmap corner [sta::corners] {$corner name}] {

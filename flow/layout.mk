@@ -4,7 +4,7 @@
 
 LAYOUT               := $(BUILD)/layout
 LAYOUT_THREADS       ?= 8
-LAYER_RC             ?= $(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+LAYER_RC             ?= flow/layer_rc.tcl
 RCX_RULES            ?= $(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
 GDS_LAYER_MAP        ?= $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map
 OPENROAD             ?= openroad
@@ -19,7 +19,8 @@ PARTITION_VIEW_FILES := $(PARTITION_VIEWS)/cse_channel.lef \
 
 LAYOUT_STAGES        := floorplan macros pins scan_swap pdn global_place scan_stitch place \
                         cts global_route route final
-LAYOUT_COMMON        := flow/load.tcl flow/settings_kit.tcl $(KIT)/kit.tcl $(LAYER_RC) $(RCX_RULES)
+RC_TABLES            := $(foreach level,$(LEVELS),flow/layer_rc_$(level).tcl)
+LAYOUT_COMMON        := flow/load.tcl flow/settings_kit.tcl $(KIT)/kit.tcl $(LAYER_RC) $(RC_TABLES) $(RCX_RULES)
 
 $(foreach level,$(LEVELS), \
   $(eval PLACED_DEF_$(level) := $(LAYOUT)/$(level)/place.def) \

@@ -78,6 +78,32 @@ proc with_setup_controls {script} {
   return $result
 }
 
+# Extracted wires are nominal. Each corner reads them with its own scale of
+# capacitance, as the kit's corners of the extraction rules differ from
+# nominal, from a copy whose unit line carries the scale.
+proc read_extracted {spef} {
+  set file [open $spef]
+  set text [read $file]
+  close $file
+  set corners [lmap corner [sta::corners] {$corner name}]
+  foreach name $corners {
+    set kit_corner [expr {$name eq "default" ? $::corner : $name}]
+    set scale [rc_scale $kit_corner]
+    set copy [file rootname $spef]_$kit_corner.spef
+    if {![regsub {\*C_UNIT 1 PF} $text "*C_UNIT $scale PF" scaled]} {
+      error "read_extracted: $spef has no unit line of 1 PF"
+    }
+    set file [open $copy w]
+    puts -nonewline $file $scaled
+    close $file
+    if {[llength $corners] > 1} {
+      read_spef -corner $name $copy
+    } else {
+      read_spef $copy
+    }
+  }
+}
+
 proc open_stage {stage {corners ""}} {
   read_libraries $corners
   read_db $::results/$stage.odb

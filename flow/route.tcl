@@ -24,5 +24,5 @@ save_stage route
 # follows the save.
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $results/route.spef
-read_spef $results/route.spef
+read_extracted $results/route.spef
 stage_figures route [list router_violations $violations antenna_nets $antennas]

@@ -73,7 +73,6 @@ set scan_sink           {port scan_out}
 set port_registers      {dfe_*}
 set port_depth          40.0
 set place_density       0.70
-set place_setup_margin  0.0
 set worst_paths         20
 
 # Setup repair runs with the scan controls free, so that the reset bypass of
@@ -87,11 +86,4 @@ set setup_scan_controls free
 # memories needs a margin of 0.1 ns.
 set clock_cluster_size  8
 set clock_max_skew      0.15
-set cts_setup_margin    0.10
 set hold_margin         0.10
-
-# ------------------------------------------------------------------------------
-# Routing
-# ------------------------------------------------------------------------------
-set route_setup_margin  0.10
-set final_setup_margin  0.10

@@ -128,7 +128,6 @@ set scan_sink           {pin u_chan0 scan_in}
 set port_registers      {rpt_* ring_in_*}
 set port_depth          40.0
 set place_density       0.70
-set place_setup_margin  0.0
 set worst_paths         20
 
 # Setup repair holds the scan controls low. Free, they would have the main
@@ -143,11 +142,4 @@ set setup_scan_controls held
 # memories needs a margin of 0.1 ns.
 set clock_cluster_size  8
 set clock_max_skew      0.15
-set cts_setup_margin    0.10
 set hold_margin         0.10
-
-# ------------------------------------------------------------------------------
-# Routing
-# ------------------------------------------------------------------------------
-set route_setup_margin  0.10
-set final_setup_margin  0.10

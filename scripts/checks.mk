@@ -52,7 +52,7 @@ check-stage-$(1):
 	@mkdir -p $(CHECKS)/stage/$(1)
 	@echo "checks: $(1) at stage $$(STAGE_$(1)), wires $$(WIRES_$(1))"
 	@rm -f $(CHECKS)/stage/$(1)/netlist.v $(CHECKS)/stage/$(1)/estimate.spef
-	@KIT_VIEW=$(KIT)/kit.tcl OUT=$(CHECKS)/stage/$(1) STAGE_DEF=$(LAYOUT)/$(1)/$$(STAGE_$(1)).def \
+	@KIT_VIEW=$(KIT)/kit.tcl DESIGN=$(1) OUT=$(CHECKS)/stage/$(1) STAGE_DEF=$(LAYOUT)/$(1)/$$(STAGE_$(1)).def \
 	  BLOCK_LEFS="$(block_lefs_$(1))" BLOCK_LIBS="$(block_libs_$(1))" LAYER_RC=$(LAYER_RC) \
 	  ESTIMATE=$$(if $$(filter $$(STAGE_$(1)),$(EXTRACTED)),0,1) \
 	  $(PLACE_ROUTE) -threads 4 -no_splash -exit scripts/stage_netlist.tcl \

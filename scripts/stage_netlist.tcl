@@ -3,6 +3,8 @@
 # ==============================================================================
 
 source $::env(KIT_VIEW)
+set design $::env(DESIGN)
+set corner [lindex $kit_corners 0]
 set out $::env(OUT)
 file mkdir $out
 

@@ -1,0 +1,55 @@
+# ==============================================================================
+# rc_paths.tcl : worst setup paths on extracted and on estimated wires
+# ==============================================================================
+
+source $::env(FLOW)/load.tcl
+set rc_dir $results/rc
+set wires  $::env(WIRES)
+set count  500
+
+# The extracted side reads the routed database with the reference
+# extraction, the estimated side the global-route database with the fitted
+# values. Both are timed at the slow corner in functional operation.
+if {$wires eq "extracted"} {
+  set ::clock_tree_built 1
+  open_stage final
+  read_extracted $rc_dir/extracted.spef
+} else {
+  set ::clock_tree_built 1
+  open_stage global_route
+  estimate_parasitics -global_routing -spef_file $rc_dir/grt_fitted.spef
+  set file [open $rc_dir/grt_fitted_scale.txt w]
+  puts $file [rc_scale $corner]
+  close $file
+}
+hold_scan_controls
+
+proc pin_or_port {name} {
+  set pins [get_pins -quiet $name]
+  return [expr {[llength $pins] ? $pins : [get_ports $name]}]
+}
+
+# Path delay is the data arrival time at the endpoint, counted from the
+# launching clock edge, so it holds the launch clock's tree, the startpoint
+# and the data path.
+set file [open $rc_dir/paths_$wires.txt w]
+if {$wires eq "extracted"} {
+  set paths [find_timing_paths -path_delay max -group_path_count $count -endpoint_path_count 1 -sort_by_slack]
+  set paths [lrange [lsort -command {apply {{a b} {expr {[$a slack] < [$b slack] ? -1 : 1}}}} $paths] 0 [expr {$count - 1}]]
+  foreach path $paths {
+    puts $file "[get_full_name [$path startpoint]] [get_full_name [$path endpoint]] [format %.5f [expr {[$path slack] * 1e9}]] [format %.5f [expr {[$path data_arrival_time] * 1e9}]]"
+  }
+} else {
+  set list [open $rc_dir/paths_extracted.txt]
+  foreach line [split [string trim [read $list]] \n] {
+    lassign $line start end
+    set path [lindex [find_timing_paths -path_delay max -from [pin_or_port $start] -to [pin_or_port $end]] 0]
+    if {$path eq ""} {
+      puts $file "$start $end none none"
+    } else {
+      puts $file "$start $end [format %.5f [expr {[$path slack] * 1e9}]] [format %.5f [expr {[$path data_arrival_time] * 1e9}]]"
+    }
+  }
+  close $list
+}
+close $file
