@@ -88,9 +88,12 @@ $(foreach level,$(LEVELS),$(eval $(call signoff_rules,$(level))))
 early-ocalyn_cse signoff-ocalyn_cse: $(foreach corner,$(VIEW_CORNERS),$(PARTITION_VIEWS)/cse_channel_$(corner).lib)
 
 # The partition signs off first, as the top's check of levels reads its run.
+# The project's own checks and the wire and stage margin report follow.
 signoff: check-kit
 	$(MAKE) signoff-cse_channel
 	$(MAKE) signoff-ocalyn_cse
+	$(MAKE) checks
+	$(MAKE) rc-report
 
 # ----------------------------------------------------------------------------
 # Continuous integration

@@ -2,7 +2,7 @@
 # layer_rc.tcl : fitted wire values for each corner of the session
 # ==============================================================================
 
-source [file join [file dirname [info script]] layer_rc_$::design.tcl]
+source [file join [file dirname [info script]] layer_rc_table.tcl]
 
 # The slow corner is timed with 12% more wire capacitance than nominal
 # extraction and the fast corner with 12% less, as sign-off times them.

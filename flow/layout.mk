@@ -19,8 +19,7 @@ PARTITION_VIEW_FILES := $(PARTITION_VIEWS)/cse_channel.lef \
 
 LAYOUT_STAGES        := floorplan macros pins scan_swap pdn global_place scan_stitch place \
                         cts global_route route final
-RC_TABLES            := $(foreach level,$(LEVELS),flow/layer_rc_$(level).tcl)
-LAYOUT_COMMON        := flow/load.tcl flow/settings_kit.tcl $(KIT)/kit.tcl $(LAYER_RC) $(RC_TABLES) $(RCX_RULES)
+LAYOUT_COMMON        := flow/load.tcl flow/settings_kit.tcl $(KIT)/kit.tcl $(LAYER_RC) flow/layer_rc_table.tcl $(RCX_RULES)
 
 $(foreach level,$(LEVELS), \
   $(eval PLACED_DEF_$(level) := $(LAYOUT)/$(level)/place.def) \
@@ -171,3 +170,43 @@ floorplan-check: $(foreach level,$(LEVELS),$(LAYOUT)/$(level)/place.stamp)
 	    PARTITION_VIEWS=$(PARTITION_VIEWS) STAGE=place \
 	    $(OPENROAD) -no_splash -exit flow/check_floorplan.tcl || exit 1; \
 	done
+
+# ------------------------------------------------------------------------------
+# Wire values and stage margins
+# ------------------------------------------------------------------------------
+# Each routed level gets a reference extraction, the global-route estimate of
+# each layer alone, its worst setup paths on extracted and on estimated wires
+# and the setup slack of every endpoint at each stage. rc-fit writes the
+# fitted table from them. rc-report holds the table and the stage margins to
+# their targets, against the endpoint slacks of the sign-off run.
+RC_STAGES := place cts global_route route
+
+define rc_rules
+$(LAYOUT)/$(1)/rc.stamp: $(LAYOUT)/$(1)/final.stamp FORCE
+	$$(call stamped,$$@,$(LAYOUT)/$(1)/final.stamp flow/rc_extract.tcl flow/rc_sample.tcl flow/rc_paths.tcl \
+	    flow/stage_slack.tcl,$(LAYOUT)/$(1)/rc/paths_estimated.txt, \
+	  KIT_VIEW=$(KIT)/kit.tcl FLOW=flow DESIGN=$(1) RESULTS=$(LAYOUT)/$(1) RCX_RULES=$(RCX_RULES) \
+	  PARTITION_VIEWS=$(PARTITION_VIEWS) \
+	  $(OPENROAD) -threads $(LAYOUT_THREADS) -no_splash -exit flow/rc_extract.tcl \
+	  >$(LAYOUT)/$(1)/logs/rc_extract.log 2>&1 || { tail -20 $(LAYOUT)/$(1)/logs/rc_extract.log; exit 1; }; \
+	  $$(call layout_run,$(1),rc_sample,rc_sample) && \
+	  $$(call layout_run,$(1),rc_paths,rc_paths_extracted,WIRES=extracted) && \
+	  $$(call layout_run,$(1),rc_paths,rc_paths_estimated,WIRES=estimated) && \
+	  $(foreach stage,$(RC_STAGES),$$(call layout_run,$(1),stage_slack,stage_slack_$(stage),STAGE=$(stage)) &&) true)
+endef
+$(foreach level,$(LEVELS),$(eval $(call rc_rules,$(level))))
+
+RC_STAMPS := $(foreach level,$(LEVELS),$(LAYOUT)/$(level)/rc.stamp)
+
+.PHONY: rc-data rc-fit rc-report
+rc-data: $(RC_STAMPS)
+
+# Writes the committed table anew, which starts every layout over.
+rc-fit: $(RC_STAMPS)
+	python3 flow/rc_fit.py --levels $(foreach level,$(LEVELS),$(LAYOUT)/$(level)) \
+	  --output flow/layer_rc_table.tcl
+
+rc-report: $(RC_STAMPS)
+	python3 flow/rc_report.py --pending signoff/pending --output $(LAYOUT)/rc_report.txt \
+	  --liberty $(SLOW_LIBERTY) $(PARTITION_VIEWS)/cse_channel_slow_1p08V_125C.lib \
+	  $(foreach level,$(LEVELS),--level $(level) $(LAYOUT)/$(level) $(SIGNOFF_OUT)/$(level))

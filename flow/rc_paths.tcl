@@ -29,15 +29,21 @@ proc pin_or_port {name} {
   return [expr {[llength $pins] ? $pins : [get_ports $name]}]
 }
 
-# Path delay is the data arrival time at the endpoint, counted from the
-# launching clock edge, so it holds the launch clock's tree, the startpoint
-# and the data path.
+# Each path gets its data arrival time at the endpoint, counted from the
+# launching clock edge, and its delay from the startpoint to the endpoint,
+# which leaves out the launching clock's tree and the startpoint's own
+# clock-to-output delay.
+proc path_figures {path} {
+  set arrival [[$path path] arrival]
+  set start   [[[$path path] start_path] arrival]
+  return [format "%.5f %.5f %.5f" [expr {[$path slack] * 1e9}] [expr {$arrival * 1e9}] [expr {($arrival - $start) * 1e9}]]
+}
 set file [open $rc_dir/paths_$wires.txt w]
 if {$wires eq "extracted"} {
   set paths [find_timing_paths -path_delay max -group_path_count $count -endpoint_path_count 1 -sort_by_slack]
   set paths [lrange [lsort -command {apply {{a b} {expr {[$a slack] < [$b slack] ? -1 : 1}}}} $paths] 0 [expr {$count - 1}]]
   foreach path $paths {
-    puts $file "[get_full_name [$path startpoint]] [get_full_name [$path endpoint]] [format %.5f [expr {[$path slack] * 1e9}]] [format %.5f [expr {[$path data_arrival_time] * 1e9}]]"
+    puts $file "[get_full_name [$path startpoint]] [get_full_name [$path endpoint]] [path_figures $path]"
   }
 } else {
   set list [open $rc_dir/paths_extracted.txt]
@@ -45,9 +51,9 @@ if {$wires eq "extracted"} {
     lassign $line start end
     set path [lindex [find_timing_paths -path_delay max -from [pin_or_port $start] -to [pin_or_port $end]] 0]
     if {$path eq ""} {
-      puts $file "$start $end none none"
+      puts $file "$start $end none none none"
     } else {
-      puts $file "$start $end [format %.5f [expr {[$path slack] * 1e9}]] [format %.5f [expr {[$path data_arrival_time] * 1e9}]]"
+      puts $file "$start $end [path_figures $path]"
     }
   }
   close $list

@@ -66,10 +66,12 @@ def read_spef(path):
 
 def read_pin_caps(paths):
     """Returns the capacitance of each input pin of the Liberty files, by
-    cell and pin, in pF."""
+    cell and pin, in pF. A bus's own value stands for its bits under the
+    bus's name."""
     caps = {}
     pattern = re.compile(r'\bcell\s*\(\s*"?([\w$]+)"?\s*\)'
-                         r'|\bpin\s*\(\s*"?([\w\[\]$!]+)"?\s*\)'
+                         r'|\bbus\s*\(\s*"?(\w+)"?\s*\)'
+                         r'|\bpin\s*\(\s*"?([\w\[\]$!:]+)"?\s*\)'
                          r'|^\s*capacitance\s*:\s*([\d.eE+-]+)', re.M)
     for path in paths:
         cell = None
@@ -82,8 +84,17 @@ def read_pin_caps(paths):
                 pin = None
             elif match.group(2):
                 pin = match.group(2)
+            elif match.group(3):
+                pin = match.group(3)
             elif cell and pin:
-                caps.setdefault((cell, pin), float(match.group(3)))
+                caps.setdefault((cell, pin), float(match.group(4)))
     if not caps:
         raise ValueError("no pin capacitance read from the Liberty files")
     return caps
+
+
+def pin_cap(caps, cell, pin):
+    """Capacitance of a pin, from its bus where the bit has none, or None."""
+    if (cell, pin) in caps:
+        return caps[(cell, pin)]
+    return caps.get((cell, pin.split("[")[0]))
