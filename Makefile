@@ -73,7 +73,7 @@ include scripts/checks.mk
 
 define signoff_rules
 function-$(1):
-	signoff run signoff/$(1).toml --only lock,design,bench,mutants -j 4 --out $(SIGNOFF_OUT)/$(1).function
+	signoff run signoff/$(1).toml --only lock,design,bench,coverage,mutants -j 4 --out $(SIGNOFF_OUT)/$(1).function
 
 early-$(1): $(BUILD)/synth/$(1)/synth.v $$(PLACED_DEF_$(1))
 	signoff run signoff/$(1).toml --early $$(PLACED_DEF_$(1)) --out $(SIGNOFF_OUT)/$(1).early

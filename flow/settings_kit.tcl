@@ -38,13 +38,14 @@ set timing_corners      {slow_1p08V_125C fast_1p32V_m40C}
 set slew_margin         60
 
 # Setup margin of each stage, the most by which an endpoint's slack there
-# exceeded its sign-off slack, over the endpoints of both levels within
-# 0.5 ns of failing at sign-off. Detailed routing is timed on extracted wires
-# with the sign-off scale of capacitance and was never optimistic.
-set place_setup_margin  0.22
-set cts_setup_margin    0.09
-set route_setup_margin  0.03
-set final_setup_margin  0.00
+# exceeded its sign-off slack in the runs measured so far, over the endpoints
+# of both levels within 0.5 ns of failing at sign-off (runs record
+# layout_wire_fit). Detailed routing is timed on extracted wires with the
+# sign-off scale of capacitance.
+set place_setup_margin  0.37
+set cts_setup_margin    0.17
+set route_setup_margin  0.17
+set final_setup_margin  0.01
 
 # ------------------------------------------------------------------------------
 # Routing

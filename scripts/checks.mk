@@ -119,14 +119,17 @@ FLAT_MODES   := func shift
 FLAT_CORNERS := slow_1p08V_125C fast_1p32V_m40C
 FLAT         := $(CHECKS)/flat_timing
 
+# Extracted wires are read from the copy that the flow scaled for the corner.
+flat_spef = $(if $(filter $(STAGE_$(1)),$(EXTRACTED)),$(LAYOUT)/$(1)/$(STAGE_$(1))_$$corner.spef,$(SPEF_$(1)))
+
 flat-timing: $(addprefix check-stage-,$(LEVELS))
 	@rm -rf $(FLAT)
 	@for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do \
 	  mkdir -p $(FLAT)/$${mode}_$$corner; \
 	  KIT_VIEW=$(KIT)/kit.tcl MODE=$$mode CORNER=$$corner OUT=$(FLAT)/$${mode}_$$corner \
 	  SDC=constraints/ocalyn_cse_$$mode.sdc \
-	  TOP_NETLIST=$(NETLIST_ocalyn_cse) TOP_SPEF=$(SPEF_ocalyn_cse) \
-	  PARTITION_NETLIST=$(NETLIST_cse_channel) PARTITION_SPEF=$(SPEF_cse_channel) \
+	  TOP_NETLIST=$(NETLIST_ocalyn_cse) TOP_SPEF=$(call flat_spef,ocalyn_cse) \
+	  PARTITION_NETLIST=$(NETLIST_cse_channel) PARTITION_SPEF=$(call flat_spef,cse_channel) \
 	  CLOCK_TREE_BUILT=$(if $(filter $(STAGE_ocalyn_cse),$(TREE_STAGES)),1,0) \
 	  WIRES="$(if $(filter placement%,$(WIRES_ocalyn_cse) $(WIRES_cse_channel)),placement estimate,extracted)" \
 	  $(PLACE_ROUTE) -threads 4 -no_splash -exit scripts/flat_timing.tcl \
