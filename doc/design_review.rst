@@ -128,15 +128,15 @@ They are listed with their severity, their status and what covers them.
 ===  ========  ========================================  ========================================  ==============================
 ID   Severity  Failing case                              Fix or reason for none                    Covered by
 ===  ========  ========================================  ========================================  ==============================
-W1   medium    The equalizer Z(k) = Y_sss(k)             Open. The plan's equalizer is kept. A     reference model. The top
-               conj(Y_pss(k)) d_pss(k) takes its         flat estimate per N_ID_2, h = sum of      bench, run test=cosited, uses
-               channel estimate from a PSS symbol that   Y_pss(k) d_pss(k) and Z(k) = Y_sss(k)     sector phases with a margin of
-               holds every co-sited sector. Without      conj(h), would raise the ratios in the    1.28. Unequal sectors are not
-               noise, three equal sectors at one timing  same cases to between 1.62 and 2.17. It   tested.
-               are told apart by a ratio of winner to    costs one 127-tone accumulation per
-               runner-up of 1.31 at best and 1.15        N_ID_2 and tolerates
-               typically. With sectors at 0, -3 and -6   frequency-selective channels less well.
-               dB the two weaker get a wrong PCI (ratio
+W1   medium    The equalizer Z(k) = Y_sss(k)             Accepted at RTL freeze. A flat estimate   reference model. The top
+               conj(Y_pss(k)) d_pss(k) takes its         per N_ID_2, h = sum of Y_pss(k) d_pss(k)  bench, run test=cosited, uses
+               channel estimate from a PSS symbol that   and Z(k) = Y_sss(k) conj(h), would raise  sector phases with a margin of
+               holds every co-sited sector. Without      the ratios in the same cases to between   1.28. Unequal sectors are not
+               noise, three equal sectors at one timing  1.62 and 2.17, but it costs one 127-tone  tested.
+               are told apart by a ratio of winner to    accumulation per N_ID_2, which puts
+               runner-up of 1.31 at best and 1.15        sss_cycles at about 2,670 against the
+               typically. With sectors at 0, -3 and -6   goal of 2,600, and it follows
+               dB the two weaker get a wrong PCI (ratio  frequency-selective channels less well.
                0.46 to 0.5).
 W2   low       With THRESH at 0x0100 a cell 12 dB above  Usage rule. THRESH is kept at 0x0200 or   reference model. The bench
                the noise is also detected 128 samples    above, where no such detection appears    cases use 0x0200 to 0x0400.

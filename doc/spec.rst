@@ -701,11 +701,52 @@ layers above Metal5                 signal routing
 ==================================  ==========================================
 
 Each layout stage saves its database, and the next stage starts from it.
-Per-layer R and C are fitted to OpenRCX extraction of this block. Each stage
-(placement, clock tree, global route and detailed route) has a setup margin,
-derived from how its slack correlates with sign-off's, so that no endpoint
-that passes a stage with its margin fails at sign-off. The margin is shown at
-both levels. The correlation bars are given in Section 12.
+
+Wires are estimated with per-layer R and C fitted to OpenRCX extraction of
+both levels. The routed layout of each level is extracted with the kit's
+rules at nominal, and the global routes of its nets are estimated with one
+layer at a time at unit values, which gives each net's length on each layer
+as the estimator counts it. Capacitance is fitted by least squares on the
+relative error of every net of 100 µm or more whose pins did not change
+after global routing. Resistance is fitted on the layers and the via count
+together, because the global routes count vias differently from the
+detailed routes. Metal1 carries no global route and takes the values of
+Metal2. The table is generated into the flow with its generator, and the
+values below are those of the committed table.
+
+=========  =============  =============
+Layer      R (ohm/µm)     C (fF/µm)
+=========  =============  =============
+Metal2     0.419          0.179
+Metal3     0.805          0.154
+Metal4     0.469          0.144
+Metal5     0.514          0.132
+Via1-4     15.4 per via
+=========  =============  =============
+
+The slow corner times wires, estimated and extracted, with 12% more
+capacitance than nominal and the fast corner with 12% less, as sign-off does.
+
+Each stage repairs setup to a margin. A stage's margin is meant to cover the
+largest amount by which an endpoint's slack at that stage exceeded its slack
+at sign-off, over the endpoints of both levels that are within 0.5 ns of
+failing at sign-off. With such a margin no endpoint that passes the stage
+fails at sign-off, as long as the design is not more than 0.5 ns tighter
+than the one measured. The margins below are the largest excess of the
+earlier runs, rounded up. In the last run the top's report output registers
+still exceeded the first three, so those stay open.
+
+=================  ========  ====================
+Stage              Margin    Largest excess
+=================  ========  ====================
+Placement          0.37 ns   0.451 ns
+Clock tree         0.17 ns   0.342 ns
+Global route       0.17 ns   0.191 ns
+Detailed route     0.01 ns   -0.004 ns
+=================  ========  ====================
+
+The correlation bars are given in Section 12, and the measured correlation in
+the README.
 
 12 Targets
 ==========

@@ -31,3 +31,11 @@ repair_scan_free,ocalyn_cse,final,0.033,0.000,0.124,671,0,532401,30262,setup rep
 repair_scan_held_top,ocalyn_cse,final,-0.282,-0.776,0.124,759,0,529701,30223,controls free in the partition and held at the top; rpt_tready paths
 repair_slew_margin,cse_channel,final,0.314,0.000,0.091,28,0,767332,45764,controls free in the partition; slew margin 60%; sign-off setup +0.369 hold +0.097; shift recovery +2.324
 repair_slew_margin,ocalyn_cse,final,0.228,0.000,0.089,724,0,532189,30611,controls held at the top; slew margin 60%; die 6.905 mm2; sign-off setup +0.194 hold +0.087
+fit_both_1,cse_channel,final,0.320,0.000,0.088,29,0,,48635,one wire table fitted on the platform run; margins 0/0.1/0.1/0.1; sign-off timing setup +0.338 hold +0.097
+fit_both_1,ocalyn_cse,final,0.235,0.000,0.089,674,0,,34292,one wire table fitted on the platform run; sign-off timing setup +0.257 hold +0.086
+fit_level,cse_channel,final,0.285,0.000,,,0,,49326,a wire table for each level; margins 0.22/0.09/0.03/0.00; sign-off setup +0.298 hold +0.108
+fit_level,ocalyn_cse,final,0.216,0.000,,,0,,33843,a wire table for each level; sign-off not run
+fit_both_2,cse_channel,final,0.191,0.000,0.083,,0,,47798,one wire table fitted on fit_level; margins 0.22/0.09/0.03/0.00; sign-off setup +0.204 hold +0.107
+fit_both_2,ocalyn_cse,final,0.292,0.000,0.094,,0,,34811,one wire table fitted on fit_level; sign-off setup +0.300 hold +0.112
+margins_2,cse_channel,final,0.236,0.000,0.099,24,0,786515,47231,margins 0.37/0.17/0.17/0.01; sign-off setup +0.272 hold +0.109
+margins_2,ocalyn_cse,final,0.269,0.000,0.095,620,0,573623,34314,margins 0.37/0.17/0.17/0.01; die 6.905 mm2; sign-off setup +0.300 hold +0.111

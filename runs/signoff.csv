@@ -1,31 +1,31 @@
 name,figure,value
 cse_channel,bench_sample_interval_cycles,32
-cse_channel,cell_area_um2,767332
+cse_channel,cell_area_um2,786515
 cse_channel,core_area_um2,1.31312e+06
 cse_channel,die_area_um2,1.33576e+06
 cse_channel,excepted_endpoints,9952
 cse_channel,exceptions,14
-cse_channel,hold_slack_ns,0.096539
+cse_channel,hold_slack_ns,0.109424
 cse_channel,max_delays_ns,10
 cse_channel,period_ns,6.45
-cse_channel,power_mw,59.8319
-cse_channel,setup_slack_ns,0.323598
+cse_channel,power_mw,61.563
+cse_channel,setup_slack_ns,0.271699
 cse_channel,synth_cells,40587
 cse_channel,timed_endpoints,29945
-cse_channel,wire_length_um,2.03377e+06
+cse_channel,wire_length_um,2.12702e+06
 ocalyn_cse,bench_pss_latency_cycles,43
 ocalyn_cse,bench_sss_cycles,2539
 ocalyn_cse,bench_sss_idle_latency_cycles,2836
-ocalyn_cse,cell_area_um2,532189
+ocalyn_cse,cell_area_um2,573623
 ocalyn_cse,core_area_um2,6.64004e+06
 ocalyn_cse,die_area_um2,6.90451e+06
-ocalyn_cse,excepted_endpoints,1210
+ocalyn_cse,excepted_endpoints,1214
 ocalyn_cse,exceptions,14
-ocalyn_cse,hold_slack_ns,0.087038
+ocalyn_cse,hold_slack_ns,0.111255
 ocalyn_cse,max_delays_ns,6
 ocalyn_cse,period_ns,6.45
-ocalyn_cse,power_mw,287.56
-ocalyn_cse,setup_slack_ns,0.194151
+ocalyn_cse,power_mw,297.832
+ocalyn_cse,setup_slack_ns,0.299855
 ocalyn_cse,synth_cells,21716
-ocalyn_cse,timed_endpoints,17613
-ocalyn_cse,wire_length_um,1.62476e+06
+ocalyn_cse,timed_endpoints,17615
+ocalyn_cse,wire_length_um,1.69642e+06
