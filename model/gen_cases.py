@@ -19,6 +19,7 @@ from channel import Cell
 GENERATOR = "model/gen_cases.py"
 CHANNELS = 4
 SSS_MARGIN_MIN = 1.5
+METRIC_MAX = (1 << 22) - 1
 NEAR_TIE = 4
 NOISE_RMS = 14.0
 
@@ -390,17 +391,42 @@ def channel_samples(plan, length, rng, seed):
     return channel.quantize(signal)
 
 
+def limited(value, low, high):
+    return np.clip(value.real, low, high) + 1j * np.clip(value.imag, low, high)
+
+
+def expected_metric(pss, sss, result):
+    """The winner's metric at the design's scaling, phase and limits.
+
+    Each symbol is derotated from its own first sample. The fetch scales by
+    64 and the transform halves at each of its 7 stages, so a tone is half
+    the model's. Y_pss(k) is limited to 12 bits and Z(k) to +/-8191 after the
+    division by 64. Only the rounding inside the transform is left out.
+    """
+    nid1, nid2 = divmod(result.pci, 3)
+    k = np.arange(nr_sync.FFT_SIZE)
+    turn = np.exp(-2j * np.pi * nr_sync.BIN_OFFSETS_HZ[result.bin_index] * k / nr_sync.SAMPLE_RATE)
+    y_pss = nr_sync.tones_of(pss * turn) / 2
+    y_sss = nr_sync.tones_of(sss * turn) / 2
+    z = limited(y_sss * np.conj(limited(y_pss, -2048, 2047)) / 64, -8191, 8191) * nr_sync.pss_sequence(nid2)
+    accumulator = top.sss_hypotheses(nid2)[nid1] @ z
+    return min(METRIC_MAX, int(round(abs(accumulator.real) + abs(accumulator.imag))))
+
+
 def simulate_channel(case, c, plan, search=True):
     rng = np.random.default_rng([case.seed, c])
     real, imag = channel_samples(plan, case.length, rng, [case.seed, c, 1])
     registers = partition.Registers.from_writes(plan.writes)
     result = partition.run(real, imag, registers)
     sss = []
+    metrics = []
     if case.search and search:
         for candidate in result.candidates:
             pss_window, sss_window = partition.symbol_windows(real, imag, candidate, registers.sss_offset)
-            sss += top.candidate_results(candidate, pss_window, sss_window)
-    return dict(real=real, imag=imag, registers=registers, result=result, sss=sss)
+            found = top.candidate_results(candidate, pss_window, sss_window)
+            sss += found
+            metrics += [expected_metric(pss_window, sss_window, s) for s in found]
+    return dict(real=real, imag=imag, registers=registers, result=result, sss=sss, metrics=metrics)
 
 
 def tune(case, c, plan):
@@ -516,6 +542,8 @@ def write_case(root, case, outcome):
                   header(case, f"channel {c} PSS reports, pss_data"), [r.encode() for r in result.reports], 15)
         write_hex(os.path.join(folder, f"ch{c}_sss.hex"),
                   header(case, f"channel {c} SSS results, {{peak index, PCI, bin}}"), [s.encode() for s in o["sss"]], 9)
+        write_hex(os.path.join(folder, f"ch{c}_metric.hex"),
+                  header(case, f"channel {c} expected metric of each SSS result"), o["metrics"], 6)
         write_hex(os.path.join(folder, f"ch{c}_cand.hex"),
                   header(case, f"channel {c} candidates, cand_data"), [k.encode() for k in result.candidates], 9)
         write_hex(os.path.join(folder, f"ch{c}_gain.hex"),

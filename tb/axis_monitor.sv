@@ -27,6 +27,10 @@ module axis_monitor (
             $display("ERROR %0.1f ns axis: %s", $realtime, message);
     endtask
 
+    // A reset while clk is stopped is seen here, not at a clock edge
+    always @(negedge rst_n)
+        edges = 0;
+
     // The core takes transfers from the second rising edge after rst_n rises.
     // A register that starts in reset sees no falling reset edge in
     // simulation, so nothing is judged before one clock edge in reset.

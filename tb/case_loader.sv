@@ -17,6 +17,7 @@ module case_loader;
     logic [15:0] samples [4][SAMPLES];
     logic [56:0] pss     [4][REPORTS];
     logic [35:0] sss     [4][RESULTS];
+    logic [21:0] metric  [4][RESULTS];
     logic [32:0] cand    [4][CANDIDATES];
     logic [5:0]  gain    [4][GAINS];
     logic [23:0] writes  [WRITES];
@@ -81,6 +82,9 @@ module case_loader;
             read_file($sformatf("%sch%0d_sss.hex", folder, c), sss_count[c], RESULTS);
             for (int i = 0; i < RESULTS; i++)
                 sss[c][i] = scratch[i][35:0];
+            read_file($sformatf("%sch%0d_metric.hex", folder, c), sss_count[c], RESULTS);
+            for (int i = 0; i < RESULTS; i++)
+                metric[c][i] = scratch[i][21:0];
             read_file($sformatf("%sch%0d_cand.hex", folder, c), cand_count[c], CANDIDATES);
             for (int i = 0; i < CANDIDATES; i++)
                 cand[c][i] = scratch[i][32:0];

@@ -42,6 +42,8 @@ module ocalyn_cse_tb;
     logic [7:0]  ring_model [5][8];
     logic [7:0]  core_model [5][8];
 
+    bit          clk_paused = 1'b0;
+
     // In the resets run clk starts only after the power-up reset has ended,
     // so that the reset alone, without clock edges, must clear the core.
     initial begin
@@ -49,7 +51,11 @@ module ocalyn_cse_tb;
         void'($value$plusargs("period_ns=%f", period_ns));
         if ($value$plusargs("test=%s", name) && name == "resets")
             #150.0;
-        forever #(period_ns / 2.0) clk = ~clk;
+        forever begin
+            #(period_ns / 2.0);
+            if (!clk_paused || clk)
+                clk = ~clk;
+        end
     end
 
     initial begin
@@ -285,9 +291,11 @@ module ocalyn_cse_tb;
             offer_open = 1'b0;
     endtask
 
+    // A reset while clk is stopped is seen here, not at a clock edge
     always @(negedge rst_n) begin
         offer_open = 1'b0;
         late_due   = 1'b0;
+        core_edges = 0;
     end
 
     task automatic report_beat(input logic [63:0] beat);
@@ -408,6 +416,19 @@ module ocalyn_cse_tb;
         return 1'b1;
     endfunction
 
+    // The case gives the winner's metric at the scaling, phase and limits
+    // of the design, without the transform's own rounding, which has stayed
+    // within 0.5%. A metric more than 2% away is not the winner's.
+    task automatic check_metric(input int channel, input int line, input logic [63:0] beat);
+        int expected;
+        int slack;
+        expected = u_case.metric[channel][line];
+        slack    = expected / 50 + 16;
+        if (int'(beat[21:0]) > expected + slack || int'(beat[21:0]) < expected - slack)
+            fail($sformatf("SSS beat %h on channel %0d: metric %0d, expected %0d within %0d", beat, channel,
+                           beat[21:0], expected, slack));
+    endtask
+
     task automatic sss_beat(input int channel, input logic [63:0] beat);
         logic [35:0] got;
         int          found;
@@ -467,6 +488,7 @@ module ocalyn_cse_tb;
                     if (found < 0)
                         return;
                 end
+                check_metric(channel, found, beat);
                 sss_dropped += found - sss_pointer[channel];
                 sss_pointer[channel] = found + 1;
             end
@@ -819,6 +841,7 @@ module ocalyn_cse_tb;
         int first;
         int last;
         logic [35:0] line;
+        logic [21:0] metric;
         u_case.load(name);
         for (int c = 0; c < 4; c++) begin
             first = 0;
@@ -831,6 +854,9 @@ module ocalyn_cse_tb;
                         line = u_case.sss[c][j];
                         u_case.sss[c][j] = u_case.sss[c][j - 1];
                         u_case.sss[c][j - 1] = line;
+                        metric = u_case.metric[c][j];
+                        u_case.metric[c][j] = u_case.metric[c][j - 1];
+                        u_case.metric[c][j - 1] = metric;
                     end
                 first = last + 1;
             end
@@ -859,6 +885,11 @@ module ocalyn_cse_tb;
         configure(0, 8'h00, 8'hFF);
         for (int n = 0; n < 5; n++)
             check_registers(n, "after writing each node");
+
+        // Writes other than SNAP take no snapshot, so GAIN still reads zero
+        for (int n = 1; n < 5; n++)
+            read_expect(n, 8'h12, 8'h00, "GAIN after writes, before any snapshot");
+
         u_ring.write(0, 8'h05, 8'h77);
         read_expect(0, 8'h05, 8'h00, "top unlisted address");
 
@@ -1222,6 +1253,45 @@ module ocalyn_cse_tb;
         end
     endtask
 
+    // rst_n with clk stopped as the last round of a search starts. A tag of
+    // the search pipeline that the reset left set would start that round's
+    // maximum search again after the reset and send an SSS beat. The second
+    // search of a co-sited candidate ends 1,555 cycles after the first, and
+    // its last round starts 44 cycles before its beat, so the stops fall 1
+    // and 3 cycles into that round.
+    task automatic test_stopped_clock(input int first_offset, input int steps, input int stride);
+        longint first_beat;
+        play_interval = 32;
+        for (int step = 0; step < steps; step++) begin
+            restart();
+            apply_case_config();
+            pss_mode[0]  = EXPECT_ANY;
+            sss_mode[0]  = EXPECT_ANY;
+            play_next[0] = 0;
+            play_last[0] = u_case.sample_count - 1;
+            play_wait[0] = 0;
+            playing[0]   = 1'b1;
+            wait (sss_beats[0] > 0);
+            first_beat = cycle;
+            while (cycle < first_beat + first_offset + stride * step)
+                @(negedge clk);
+
+            stop_players();
+            quiet_checkers();
+            dfe_valid[0] = 1'b0;
+            clk_paused   = 1'b1;
+            #(period_ns);
+            rst_n = 1'b0;
+            #100.0;
+            rst_n = 1'b1;
+            #(period_ns / 3.0);
+            clk_paused = 1'b0;
+            registers_reset();
+            settle_clk(400);
+        end
+        play_interval = 40;
+    endtask
+
     // Minimum-length resets from random states, with random traffic and stalls
     task automatic test_random_resets(input int rounds);
         int which;
@@ -1390,6 +1460,8 @@ module ocalyn_cse_tb;
                     sweep_handshake(which, 1'b1, 24);
                 end
                 test_random_resets(8);
+                load_case("cosited");
+                test_stopped_clock(1512, 2, 2);
             end
             default:
                 fail($sformatf("unknown test %s", test_name));
