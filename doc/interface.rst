@@ -445,5 +445,10 @@ reset at the second rising edge of ``clk`` after ``rst_n`` rises, so a
 ``dfe_valid`` taken at the third rising edge or later is accepted. The ring
 node leaves reset at the second rising edge of ``ring_clk`` after
 ``ring_rst_n`` rises, and a frame whose command byte arrives at the third
-rising edge or later is passed. In ``test_mode`` the reset synchronizers are
-bypassed.
+rising edge or later is passed.
+
+The core's datapath and the ring pipeline are cleared as soon as their
+reset is asserted, without clock edges, so ``clk`` may be stopped while
+``rst_n`` is held. The synchronous clears above need their clock to run. In
+``test_mode`` the reset synchronizers are bypassed, and each domain leaves
+reset when its pin reset rises.
