@@ -59,3 +59,14 @@ if {$wires eq "extracted"} {
   close $list
 }
 close $file
+
+# Clock arrival at every register's clock pin, on the same wires. The
+# estimate's net values leave clock nets out, so the trees are compared here.
+set file [open $rc_dir/clocks_$wires.txt w]
+foreach pin [all_registers -clock_pins] {
+  set arrival [get_property $pin arrival_max_rise]
+  if {$arrival ne "" && $arrival ne "INF"} {
+    puts $file "[get_full_name $pin] [format %.5f $arrival]"
+  }
+}
+close $file

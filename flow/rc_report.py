@@ -86,6 +86,19 @@ def path_delays(rc_dir):
     return np.array(delays), np.array(arrivals), extracted
 
 
+def clock_arrivals(rc_dir):
+    """Ratios of estimated to extracted clock arrival at the registers."""
+    arrivals = {}
+    for wires in ("extracted", "estimated"):
+        arrivals[wires] = dict(line.split() for line in read_lines(rc_dir / f"clocks_{wires}.txt"))
+    ratios = [float(arrivals["estimated"][pin]) / float(value)
+              for pin, value in arrivals["extracted"].items()
+              if pin in arrivals["estimated"] and float(value) > 0.0]
+    if not ratios:
+        fail(f"{rc_dir}: no clock pin matched")
+    return np.array(ratios)
+
+
 # ------------------------------------------------------------------------------
 # Endpoint slacks
 # ------------------------------------------------------------------------------
@@ -176,6 +189,15 @@ def main():
     report.append(f"{'level':12s} {'paths':>6s} {'in 5%':>6s} {'lost':>6s}   {'lowest':>6s} {'highest':>6s}   "
                   f"{'data in 5%':>9s}  verdict")
     report.extend(delay_rows)
+    report.append("")
+    report.append("Clock arrival at the registers' clock pins, global routes over extracted")
+    report.append("")
+    report.append(f"{'level':12s} {'pins':>6s} {'in 5%':>6s}   {'ratio 5/50/95%':>20s}")
+    for name, layout, _ in args.level:
+        ratios = clock_arrivals(Path(layout) / "rc")
+        low, middle, high = np.percentile(ratios, [5, 50, 95])
+        report.append(f"{name:12s} {len(ratios):6d} {int(np.sum(np.abs(ratios - 1.0) <= DELAY_TOLERANCE)):6d}   "
+                      f"{low:6.3f} {middle:6.3f} {high:6.3f}")
     report.append("")
     report.append("A path's delay is its data arrival time at the endpoint, counted from the")
     report.append("launching clock edge, so it holds the launching clock's tree. Data counts")

@@ -140,8 +140,16 @@ What remains open
 
 - The capacitance bar is missed at both levels, and the delay bar at the
   partition (492 of 500). Both stand in signoff/pending.
-- Clock nets are missing from the estimate's report of net values, so their
-  fit is not measured; the top's clock latency shows their error.
+- Clock nets are missing from the estimate's report of net values, so the
+  fit leaves them out. Their effect is measured as the clock arrival at
+  every register: on margins_2 the global routes give it 6.4% (partition)
+  and 7.3% (top) later than extraction at the median, and no per-layer
+  value tells clock nets from others. This offset is most of the error of
+  the paths outside 5%::
+
+      level          pins  in 5%         ratio 5/50/95%
+      cse_channel    4975    138    1.058  1.064  1.081
+      ocalyn_cse     3979      0    1.064  1.073  1.117
 - The fit and the report use one layout each time. The table in the flow
   comes from fit_level, and the figures above were measured on the layouts
   built with it, never on the layout it was fitted to.
