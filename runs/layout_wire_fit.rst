@@ -73,8 +73,11 @@ its neighbours, which the global routes do not hold. Adding the via count as
 a term of the fit changed nothing (49.6% at the partition), and fitting on
 the detailed routes' own lengths gave only 31% to 33%. The router's own
 estimate from the extraction rules, tried on the platform run, gave 51% at the
-partition (69% with the pins' capacitance added to both sides). With the
-pins, as the timer loads a driver, fit_both_2 has 69% and 55%.
+partition (69% with the pins' capacitance added to both sides). Its other
+estimate of global routes, from gcell centres with clock trunks priced
+apart, did worse on margins_2: 32% and 28%, and clock arrival 13% to 15%
+late. With the pins, as the timer loads a driver, fit_both_2 has 69% and
+55%.
 
 Delay
 =====
