@@ -18,6 +18,7 @@ class Cell:
     sss_offset: int = nr_sync.DEFAULT_SSS_OFFSET
     phase: float = None
     pbch: bool = True
+    paths: tuple = ((0, 1.0),)
 
     @property
     def nid1(self):
@@ -45,7 +46,10 @@ def received(length, cells, noise_rms, rng):
         phase = rng.uniform(0.0, 2.0 * np.pi) if cell.phase is None else cell.phase
         span = time[start:start + len(burst)]
         rotation = np.exp(1j * (2.0 * np.pi * cell.frequency_hz * span / nr_sync.SAMPLE_RATE + phase))
-        signal[start:start + len(burst)] += amplitude * burst * rotation
+        scale = np.sqrt(sum(abs(gain) ** 2 for _, gain in cell.paths))
+        for delay, gain in cell.paths:
+            assert delay >= 0 and start + delay + len(burst) <= length
+            signal[start + delay:start + delay + len(burst)] += amplitude * gain / scale * burst * rotation
     return signal
 
 
