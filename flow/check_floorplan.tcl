@@ -60,9 +60,19 @@ set top_signal_layer    Metal5
 set orientations        {R0 MX}
 if {$design eq "cse_channel"} {
   set pin_sides {dfe_* west  * east}
+  set outline   {2355.84 567.00}
 } else {
   set pin_sides {dfe* west  rpt_* east  * south}
+  set outline   {2936.64 2351.16}
 }
+
+# ------------------------------------------------------------------------------
+# Outline
+# ------------------------------------------------------------------------------
+# The outline frozen with the RTL, width then height
+set die_size [list [um [$die dx]] [um [$die dy]]]
+set frozen   [lmap value $outline {format %.2f $value}]
+check "frozen outline $outline um" {$die_size eq $frozen} "die $die_size um"
 
 # ------------------------------------------------------------------------------
 # Utilization

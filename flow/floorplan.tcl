@@ -40,16 +40,14 @@ foreach inst [$block getInsts] {
 # Die and core
 # ------------------------------------------------------------------------------
 set core_height [expr {$die_height - ($south + $north) * $row_height}]
-if {$die_width eq ""} {
-  set logic_width [expr {($cell_area + $macro_area) / $utilization / $core_height}]
-  if {[info exists min_logic_width]} {
-    set logic_width [expr {max($logic_width, $min_logic_width)}]
-  }
-  set core_sites  [expr {int(ceil(($column_width + $logic_width) / $site_width)) - $west}]
-  set die_width   [expr {($core_sites + $west + $east) * $site_width}]
-}
 set core_width [expr {$die_width - ($west + $east) * $site_width}]
 set logic_area [expr {($die_width - $east * $site_width - $column_width) * $core_height}]
+
+set fill [expr {($cell_area + $macro_area) / $logic_area}]
+if {$fill > $utilization + 1e-4} {
+  error [format "floorplan: the netlist needs %.1f%% of the frozen outline's logic area, over %.1f%%" \
+    [expr {100.0 * $fill}] [expr {100.0 * $utilization}]]
+}
 
 initialize_floorplan \
   -site      $site \

@@ -6,11 +6,12 @@
 # Floorplan
 # ------------------------------------------------------------------------------
 # The height of 150 rows is chosen at the top, where it gives the die its
-# aspect. The width follows from the netlist until the outline is frozen,
-# then die_width holds it. The core keeps sites to the west and east edges
-# and rows to the south and north edges, in that order.
+# aspect. The outline was frozen with the RTL at the width that gave 62%
+# utilization, and a netlist that needs more than that fails at the floorplan.
+# The core keeps sites to the west and east edges and rows to the south and
+# north edges, in that order.
 set die_height          567.00
-set die_width           ""
+set die_width           2355.84
 set utilization         0.62
 set core_margin         {9 1 9 1}
 

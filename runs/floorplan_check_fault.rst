@@ -21,3 +21,12 @@ connections (7 chains broken, 1,271 of 3,824 flops reached). It now follows
 both and rejects an inverted link.
 
 On the undamaged layouts both levels pass every item.
+
+The frozen outline was added to the check with the RTL freeze. Run on the
+placed partition with the check's outline set to 2,300.16 x 567.00 µm in a
+copy of the script, it exits with 1::
+
+    FAIL  cse_channel  frozen outline 2300.16 567.00 um: die 2355.84 567.00 um
+
+With the outline of the Ocalyn-CSE Design Specification, Section 7.2, both
+levels pass it.

@@ -38,3 +38,8 @@ uncertainty_ns = [0.05, 0.2]
 [[goal]]
 figure = "bench_sample_interval_cycles"
 max    = 40                        # 3.84 Msps at 155 MHz
+
+# Outline fixed at RTL freeze: 2,355.84 x 567.00 um, from 62% utilization
+[[goal]]
+figure = "die_area_um2"
+max    = 1335800

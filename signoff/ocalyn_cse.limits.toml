@@ -82,3 +82,8 @@ max    = 52
 [[goal]]
 figure = "bench_sss_cycles"
 max    = 2600
+
+# Outline fixed at RTL freeze: 2,936.64 x 2,351.16 um, under 7 mm2, aspect 1.25
+[[goal]]
+figure = "die_area_um2"
+max    = 6904600
