@@ -83,6 +83,7 @@ global_route -congestion_report_file $reports/global_route_congestion.rpt -verbo
 # Repair on the routes
 # ------------------------------------------------------------------------------
 estimate_parasitics -global_routing
+price_clock_routes
 global_route -start_incremental
 repair_design -slew_margin $slew_margin
 

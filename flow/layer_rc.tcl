@@ -3,6 +3,8 @@
 # ==============================================================================
 
 source [file join [file dirname [info script]] layer_rc_table.tcl]
+source [file join [file dirname [info script]] clock_rc_table.tcl]
+set ::clock_route_scale [dict get $clock_route_scales $::design]
 
 # The slow corner is timed with 12% more wire capacitance than nominal
 # extraction and the fast corner with 12% less, as sign-off times them.
@@ -31,5 +33,40 @@ foreach scene $scenes {
   lassign $wire_rc_signal resistance capacitance
   set_wire_rc {*}$option -signal -resistance $resistance -capacitance [expr {$capacitance * $scale}]
   lassign $wire_rc_clock resistance capacitance
-  set_wire_rc {*}$option -clock -resistance $resistance -capacitance [expr {$capacitance * $scale}]
+  set_wire_rc {*}$option -clock -resistance $resistance \
+    -capacitance [expr {$capacitance * $clock_wire_scale * $scale}]
+}
+
+# ------------------------------------------------------------------------------
+# Clock nets on global routes
+# ------------------------------------------------------------------------------
+# The router keeps other wires further from clock wires than from signal
+# wires, so clock nets extract at less capacitance per micron on every layer
+# than the layers' values, which are fitted to signal nets. The global-route
+# estimate takes one value per layer for every net, so a tree on global
+# routes is priced by derating its cells and wires by the fitted ratio of
+# extracted to estimated clock arrival, on top of the variation derates of
+# the constraints.
+proc price_clock_routes {} {
+  lassign $::ocv_derate early late
+  set nets  {}
+  set cells {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    lappend nets [$net getName]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && ![[[$iterm getInst] getMaster] isBlock]} {
+        lappend cells [[$iterm getInst] getName]
+      }
+    }
+  }
+  foreach {side derate} [list -early $early -late $late] {
+    set value [expr {$derate * $::clock_route_scale}]
+    set_timing_derate $side -clock -net_delay  $value [get_nets $nets]
+    set_timing_derate $side -clock -cell_delay $value [get_cells $cells]
+  }
+  puts [format "price_clock_routes: %d clock nets and %d cells at %.3f of their estimate" \
+    [llength $nets] [llength $cells] $::clock_route_scale]
 }

@@ -19,7 +19,8 @@ PARTITION_VIEW_FILES := $(PARTITION_VIEWS)/cse_channel.lef \
 
 LAYOUT_STAGES        := floorplan macros pins scan_swap pdn global_place scan_stitch place \
                         cts global_route route final
-LAYOUT_COMMON        := flow/load.tcl flow/settings_kit.tcl $(KIT)/kit.tcl $(LAYER_RC) flow/layer_rc_table.tcl $(RCX_RULES)
+LAYOUT_COMMON        := flow/load.tcl flow/settings_kit.tcl $(KIT)/kit.tcl $(LAYER_RC) flow/layer_rc_table.tcl \
+                        flow/clock_rc_table.tcl $(RCX_RULES)
 
 $(foreach level,$(LEVELS), \
   $(eval PLACED_DEF_$(level) := $(LAYOUT)/$(level)/place.def) \
@@ -205,6 +206,8 @@ rc-data: $(RC_STAMPS)
 rc-fit: $(RC_STAMPS)
 	python3 flow/rc_fit.py --levels $(foreach level,$(LEVELS),$(LAYOUT)/$(level)) \
 	  --output flow/layer_rc_table.tcl
+	python3 flow/rc_clock_fit.py --levels $(foreach level,$(LEVELS),$(LAYOUT)/$(level)) \
+	  --output flow/clock_rc_table.tcl
 
 rc-report: $(RC_STAMPS)
 	python3 flow/rc_report.py --pending signoff/pending --output $(LAYOUT)/rc_report.txt \

@@ -24,6 +24,41 @@ if {$wires eq "extracted"} {
 }
 hold_scan_controls
 
+# Clock arrival at every register's clock pin and the wire capacitance of
+# every clock net, which the estimate's net values leave out. On global
+# routes both are written before the tree is priced, for the clock fit.
+proc write_clock_arrivals {path} {
+  set file [open $path w]
+  foreach pin [all_registers -clock_pins] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival ne "" && $arrival ne "INF"} {
+      puts $file "[get_full_name $pin] [format %.5f $arrival]"
+    }
+  }
+  close $file
+}
+
+proc write_clock_nets {path} {
+  set file [open $path w]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    with_output_to_variable text {report_net -digits 6 [$net getName]}
+    if {![regexp {Wire capacitance:\s*([-\d.eE]+)} $text -> wire]} {
+      error "rc_paths: no wire capacitance reported for [$net getName]"
+    }
+    puts $file "[$net getName] $wire"
+  }
+  close $file
+}
+
+write_clock_nets $rc_dir/clock_nets_$wires.txt
+if {$wires eq "estimated"} {
+  write_clock_arrivals $rc_dir/clocks_unpriced.txt
+  price_clock_routes
+}
+
 proc pin_or_port {name} {
   set pins [get_pins -quiet $name]
   return [expr {[llength $pins] ? $pins : [get_ports $name]}]
@@ -60,13 +95,5 @@ if {$wires eq "extracted"} {
 }
 close $file
 
-# Clock arrival at every register's clock pin, on the same wires. The
-# estimate's net values leave clock nets out, so the trees are compared here.
-set file [open $rc_dir/clocks_$wires.txt w]
-foreach pin [all_registers -clock_pins] {
-  set arrival [get_property $pin arrival_max_rise]
-  if {$arrival ne "" && $arrival ne "INF"} {
-    puts $file "[get_full_name $pin] [format %.5f $arrival]"
-  }
-}
-close $file
+# Clock arrival at every register's clock pin, on the same wires
+write_clock_arrivals $rc_dir/clocks_$wires.txt

@@ -37,6 +37,9 @@ set antenna_pin         A
 set timing_corners      {slow_1p08V_125C fast_1p32V_m40C}
 set slew_margin         60
 
+# Variation derates of the constraints, early and late
+set ocv_derate          {0.95 1.05}
+
 # Setup margin of each stage, the most by which an endpoint's slack there
 # exceeded its sign-off slack in the runs measured so far, over the endpoints
 # of both levels within 0.5 ns of failing at sign-off (runs record

@@ -39,3 +39,8 @@ fit_both_2,cse_channel,final,0.191,0.000,0.083,,0,,47798,one wire table fitted o
 fit_both_2,ocalyn_cse,final,0.292,0.000,0.094,,0,,34811,one wire table fitted on fit_level; sign-off setup +0.300 hold +0.112
 margins_2,cse_channel,final,0.236,0.000,0.099,24,0,786515,47231,margins 0.37/0.17/0.17/0.01; sign-off setup +0.272 hold +0.109
 margins_2,ocalyn_cse,final,0.269,0.000,0.095,620,0,573623,34314,margins 0.37/0.17/0.17/0.01; die 6.905 mm2; sign-off setup +0.300 hold +0.111
+clock_1,cse_channel,final,0.295,0.000,0.087,,0,,49285,clock tree on global routes priced at 0.937; repair slew 20% of the limit; sign-off setup +0.300 hold +0.105
+clock_1,ocalyn_cse,final,0.187,0.000,0.090,,0,569350,33853,as above; sign-off setup +0.201 hold +0.113
+clock_2,ocalyn_cse,route,0.118,0.000,0.087,65,0,568256,33718,clock ratio by level (0.930 and 0.903); global route left 65 gcell edges short at the transform's west side; sign-off setup +0.180 hold +0.093
+clock_3,cse_channel,final,0.246,0.000,0.096,0,0,788433,47403,clock ratio by level (0.928 and 0.931) from clock_2; repair slew back to 40%; sign-off setup +0.281 hold +0.109
+clock_3,ocalyn_cse,final,0.289,0.000,0.095,0,0,574047,34267,as above; sign-off setup +0.307 hold +0.109; every stage margin held
