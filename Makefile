@@ -7,9 +7,10 @@ BUILD       := build
 KIT         := $(BUILD)/kit
 SIGNOFF_OUT ?= $(BUILD)/signoff
 
-.PHONY: all kit check-kit check flow-results signoff clean \
+.PHONY: all kit check-kit check flow-results signoff drc-extra clean \
         $(addprefix synth-,$(LEVELS)) $(addprefix early-,$(LEVELS)) \
-        $(addprefix function-,$(LEVELS)) $(addprefix signoff-,$(LEVELS))
+        $(addprefix function-,$(LEVELS)) $(addprefix signoff-,$(LEVELS)) \
+        $(addprefix drc-extra-,$(LEVELS))
 
 all: $(addprefix synth-,$(LEVELS))
 
@@ -66,6 +67,7 @@ include flow/layout.mk
 # The project's own checks: four-state run, scan shift, flat timing,
 # TopMetal2 spacing and equivalence
 include scripts/checks.mk
+include flow/handoff.mk
 
 # ----------------------------------------------------------------------------
 # Sign-off
@@ -81,19 +83,36 @@ early-$(1): $(BUILD)/synth/$(1)/synth.v $$(PLACED_DEF_$(1))
 signoff-$(1): $$(FINAL_DEF_$(1)) $$(FINAL_GDS_$(1))
 	@test -n "$$(FINAL_GDS_$(1))" || { echo "no final layout is named for $(1)"; exit 1; }
 	signoff run signoff/$(1).toml --out $(SIGNOFF_OUT)/$(1)
+
+drc-extra-$(1): $$(FINAL_DEF_$(1)) $$(FINAL_GDS_$(1))
+	@test "$$$$($$(call config_body,signoff/$(1).toml))" = "$$$$($$(call config_body,signoff/$(1)_extra.toml))" \
+	  || { echo "signoff/$(1)_extra.toml differs from signoff/$(1).toml in more than its extra rules"; exit 1; }
+	signoff run signoff/$(1)_extra.toml --only drc -j 4 --out $(SIGNOFF_OUT)/$(1).drc_extra
 endef
+# The kit's extra DRC rules run from a copy of each configuration, because
+# an included file's setting cannot be changed. The copy must equal its
+# level's but for the banner and the block that sets the extra rules.
+config_body = sed -e '1,3d' -e "/^\# The kit's extra rules/,/^$$/d" $(1) | cksum
+
 $(foreach level,$(LEVELS),$(eval $(call signoff_rules,$(level))))
 
 # The top is timed at every corner through the partition's views.
 early-ocalyn_cse signoff-ocalyn_cse: $(foreach corner,$(VIEW_CORNERS),$(PARTITION_VIEWS)/cse_channel_$(corner).lib)
 
 # The partition signs off first, as the top's check of levels reads its run.
-# The project's own checks and the wire and stage margin report follow.
+# The kit's extra DRC rules, the project's own checks and the wire and stage
+# margin report follow.
 signoff: check-kit
 	$(MAKE) signoff-cse_channel
 	$(MAKE) signoff-ocalyn_cse
+	$(MAKE) drc-extra
 	$(MAKE) checks
 	$(MAKE) rc-report
+
+# One level at a time, since the top's deck alone takes most of the machine
+drc-extra:
+	$(MAKE) drc-extra-cse_channel
+	$(MAKE) drc-extra-ocalyn_cse
 
 # ----------------------------------------------------------------------------
 # Continuous integration

@@ -10,31 +10,54 @@ Ocalyn-CSE Integration Notes
 =======
 
 Ocalyn-CSE is delivered as one hard block, ``ocalyn_cse``, that contains four
-hardened ``cse_channel`` partitions and the top's own logic. Its west edge
-is turned toward the digital front end (DFE), and it reports to the
-scanner's processor over AXI4-Stream from its east edge. In the routed
-layout (run route_ring_clears in the runs table) the block is 2,936.64 x
-2,351.16 µm (6.905 mm²), with an aspect ratio of 1.25. Its height is fixed.
-Its width follows from the netlist until the outline is fixed at RTL freeze,
-and it stays under 7 mm² up to 2,977 µm (Ocalyn-CSE Design Specification,
-Section 7.2).
+hardened ``cse_channel`` partitions, twelve SRAMs and the top's own logic.
+Its west edge is turned toward the digital front end (DFE), and it reports to
+the scanner's processor over AXI4-Stream from its east edge. The outline was
+fixed at RTL freeze and is given below with the run that built it.
 
-The hand-off views are listed below. The Makefile builds all of them from a
-clean checkout.
-
-===========  ==================================================================
-View         Contents
-===========  ==================================================================
-GDS          merged layout of the top with the four partitions and 12 SRAMs
-LEF          abstract with pins, supply pins and routing obstructions
-Liberty      timing view at slow_1p08V_125C and at fast_1p32V_m40C
-Netlist      gate-level Verilog of the top, with each partition as an instance
-SPEF         parasitics of the routed block at each corner
-SDC          constraints of the functional and the scan shift mode
-===========  ==================================================================
+===================  ================================  ==================
+Item                 Value                             Run
+===================  ================================  ==================
+Block outline        2,936.64 x 2,351.16 µm,           margins_2
+                     6.905 mm², aspect ratio 1.25
+Partition outline    2,355.84 x 567.00 µm, four        margins_2
+                     stacked on the west edge
+Placed cells         34,314 in the top, 47,231 in      margins_2
+                     each partition
+===================  ================================  ==================
 
 The block uses every routing layer up to TopMetal2 inside its outline, so no
 chip wiring may cross it.
+
+The hand-off views are listed below, with the level and the corners of each.
+``make handoff`` writes them from the final layouts of both levels into
+``build/handoff`` (the make variable ``HANDOFF`` names another folder),
+checks each kind of view, and only then lists them in ``manifest.txt`` with
+their level, corner, mode and the commit they were built from. The SPEF
+comes from the same extraction as sign-off, and the SDC is plain: every
+value is resolved, and each port budget names the register nearest the mean
+clock arrival as its reference.
+
+===========  ============================  ==================================
+View         Level                         Contents
+===========  ============================  ==================================
+GDS          block, partition              merged layout with every SRAM
+LEF          block, partition              pins, supply pins, obstructions
+Liberty      block, partition              slow, typical and fast corners,
+                                           functional mode
+Netlist      block, partition              final Verilog, and a copy with
+                                           supply pins for LVS
+SPEF         block, partition              each corner
+SDC          block, partition              functional and scan shift mode
+===========  ============================  ==================================
+
+The timing models' arcs count from the clock pins and already hold the
+block's 5% derates, so the block instance must not be derated again. A
+model's port slack lies within 0.36 ns below and 0.02 ns above that of flat
+timing of both netlists at every corner, for the reasons given in the
+Ocalyn-CSE Design Specification, Section 11. The models cannot hold the
+bound on ``rst_n`` and ``ring_rst_n``, which ignores clock latency, so a
+chip flow keeps that bound from the SDC.
 
 2 Pins
 ======
@@ -60,17 +83,133 @@ South        ``ring_clk``, ``ring_rst_n``, ``ring_``              20     2,701 t
 North        none                                                 0
 ===========  ===================================================  =====  ==============
 
-The south pins are grouped at the east end of the edge, below the top strip,
-and keep their distance from the east corner if the width changes. The west
-pins keep their heights, which the partitions' own DFE pins set.
+The south pins are grouped at the east end of the edge, below the top strip.
+The west pins are at the heights of the partitions' own DFE pins.
 
 The port budgets, and the drive and load that they assume, are given in the
-Ocalyn-CSE Design Specification, Section 12. They are counted from the mean
-clock arrival at the block's registers, which the Liberty view includes.
+Ocalyn-CSE Design Specification, Section 12. Every budget is counted from
+the mean clock arrival at the block's registers (Section 4), which the
+Liberty view includes.
+
+3 Power
+=======
+
+The block has one supply, VDD at 1.2 V nominal, and one ground, VSS. Its
+grid is described below, from the supply pins down.
+
+=============  ===============================  =========  ========  ===============
+Layer          Use                              Width      Pitch     Direction
+=============  ===============================  =========  ========  ===============
+TopMetal2      supply pins of the block, VDD    4.0 µm     50.4 µm   east to west,
+               and VSS alternating every                             whole die
+               25.2 µm
+TopMetal1      partition supply pins, and the   2.2 µm     75.6 µm   north to south
+               top strip's grid
+Metal5         straps over each SRAM            2.0 µm     20.0 µm   across the
+                                                                     SRAM's pins
+Metal1         cell rails                       0.44 µm    one row   east to west
+=============  ===============================  =========  ========  ===============
+
+The supply pins are the TopMetal2 straps, which run the whole width of the
+die, 135 pin shapes of VDD and 138 of VSS in the block's DEF. The chip grid joins them at the west
+and east edges of the block or from above. A chip strap on TopMetal2 that
+runs beside them keeps the kit's TM2.bR spacing, given in the Ocalyn-CSE
+Design Specification, Section 8. The block's straps are 4.0 µm wide, so the
+rule does not apply between them.
+
+The specification's limit of 3% static IR drop per rail is shared as 2.0% in
+a partition and 1.0% at the top. The drops measured by sign-off, from the
+block's supply pins to every cell with ideal supplies at the pins, are given
+below. Together they use 0.26% of the rail, so the chip grid may drop up to
+2.74% (33 mV) between its supply and the block's pins while every cell stays
+within 3%.
+
+===================  ================  =======  ==========================
+Figure               Value             Limit    Run
+===================  ================  =======  ==========================
+Drop in a partition  0.108% (1.3 mV)   2.0%     sign-off at commit 53949e2
+Drop at the top      0.151% (1.8 mV)   1.0%     sign-off at commit 53949e2
+Both levels          0.259% (3.1 mV)   3%
+Power, typical       297.8 mW          none     sign-off at commit 53949e2,
+                                                its own workload
+===================  ================  =======  ==========================
+
+4 Clocks
+========
+
+``clk`` and ``ring_clk`` are independent and may have any phase relation. In
+scan shift mode both clocks run at 25 MHz. ``scan_en`` and ``test_mode`` must
+be held low in functional mode.
+
+Each clock has a tree of its own inside the block. The insertion delay from
+the clock pin to the registers is given below as the mean arrival over the
+block's registers, with the spread of the registers on the block's ports.
+The typical corner is timed by sign-off only.
+
+=========  ===============  ============  ==================  ==========================
+Clock      Corner           Mean arrival  Port registers      Run
+=========  ===============  ============  ==================  ==========================
+``clk``    slow_1p08V_125C  2.218 ns      2.160 to 2.261 ns   sign-off at commit 53949e2,
+                                                              flat timing of margins_2
+``clk``    typ_1p20V_25C    1.373 ns                          sign-off at commit 53949e2
+``clk``    fast_1p32V_m40C  0.904 ns      0.857 to 0.934 ns   sign-off at commit 53949e2,
+                                                              flat timing of margins_2
+ring_clk   slow_1p08V_125C  1.335 ns      1.331 to 1.335 ns   sign-off at commit 53949e2,
+                                                              flat timing of margins_2
+ring_clk   typ_1p20V_25C    0.827 ns                          sign-off at commit 53949e2
+ring_clk   fast_1p32V_m40C  0.544 ns      0.539 to 0.542 ns   sign-off at commit 53949e2,
+                                                              flat timing of margins_2
+=========  ===============  ============  ==================  ==========================
+
+At the slow corner the registers on the block's ports lie within 0.056 ns of
+the mean arrival, and the skew over all of the top's registers is 0.178 ns
+(sign-off at commit 53949e2). The port budgets count from the mean arrival,
+not from the clock pin. The chip's clock tree should therefore deliver
+``clk`` to the DFE and to the report receiver one mean insertion delay after
+it reaches the block's ``clk`` pin. A clock that reaches the DFE or the
+receiver later than that takes the difference from the external budget of
+4.2 ns or 2.9 ns, and one that reaches it earlier takes it from the hold
+margin.
+
+5 Resets
+========
+
+Each domain has its own reset, asserted asynchronously and released through
+a synchronizer in its own domain. The rules that the chip must keep are
+given below. The outcome of each reset and the first cycle in which each
+port accepts a transfer are given in the Ocalyn-CSE Interface Specification,
+Section 8.
+
+======================  =====================================================
+Rule                    Value
+======================  =====================================================
+Minimum length          4 ``ring_clk`` cycles (100 ns at 40 MHz) for each
+                        reset, longer in proportion with a slower ring clock
+Order                   free; either reset may be asserted alone at any time
+Clocks during a reset   a reset of one domain clears the state that it
+                        shares with the other domain on the other domain's
+                        clock, which must run for the minimum length; ``clk``
+                        may be stopped while ``rst_n`` is held
+Release                 ``dfeC_valid`` is accepted from the third rising
+                        ``clk`` edge after ``rst_n`` rises, and a ring frame
+                        from the third rising ``ring_clk`` edge after
+                        ``ring_rst_n`` rises
+Test mode               with ``test_mode`` high the synchronizers are
+                        bypassed and each domain leaves reset when its pin
+                        rises; the tester holds both resets inactive while
+                        it shifts
+Timing at the pins      asynchronous; inside the block each reset reaches the
+                        flip-flops that it drives within 6.0 ns of the pin
+======================  =====================================================
+
+6 DFE Interface
+===============
 
 The DFE's ports are unregistered and its data is valid for one cycle. The
-4.2 ns of external delay in the block's budget must therefore cover the
-DFE's own logic and the whole wire from the DFE to the west pins.
+4.2 ns of external delay in the block's budget, counted from the mean clock
+arrival, must therefore cover the DFE's own logic and the whole wire from the
+DFE to the west pins, and the same holds for the gain word on its way back.
+Inside the block, 2.05 ns remain from a DFE pin to its capture register.
 
 Successive ``dfeC_valid`` strobes of one channel must be at least 32 cycles
 apart, which they are at 3.84 Msps (40 or 41 cycles). The correlator needs 32
@@ -78,23 +217,7 @@ cycles a sample, and a sample that arrives sooner waits for it. Its PSS
 report then leaves later by its wait, and the 52-cycle limit on PSS reports
 no longer holds for it.
 
-3 Clocks and Resets
-===================
-
-``clk`` and ``ring_clk`` are independent and may have any phase relation. In
-scan shift mode both clocks run at 25 MHz. ``scan_en`` and ``test_mode`` must
-be held low in functional mode.
-
-Each domain clears the state that it shares with the other domain
-synchronously, on its own clock. Both clocks must therefore run while either
-reset is asserted and released. A reset of one domain alone is allowed at any
-time and returns the whole configuration to its defaults. The minimum reset
-length, which is counted in ``ring_clk`` cycles, and the first cycle in which
-each port accepts a transfer are given in the Ocalyn-CSE Interface
-Specification, Section 8. A ring clock slower than 40 MHz lengthens the
-minimum in proportion.
-
-4 Configuration Ring
+7 Configuration Ring
 ====================
 
 The ring master sits outside the block, between ``ring_out_data`` and
@@ -130,8 +253,14 @@ THRESH is kept within the range given in the Ocalyn-CSE Design
 Specification, Section 2.3, because lower values can detect a strong cell a
 second time on its cyclic prefix.
 
-5 Report Stream
+8 Report Stream
 ===============
+
+The report stream is an AXI4-Stream master with 2.9 ns of external delay on
+each port, counted from the mean clock arrival. ``rpt_tdata`` and
+``rpt_tvalid`` leave from registers. ``rpt_tready`` is not registered,
+because it drives the load enables of the output stage in the cycle in which
+a beat is taken, and it has 3.35 ns inside the block for that.
 
 The receiver should keep ``rpt_tready`` high. Every PSS beat is then taken at
 most 52 cycles after its sample, and the processor can timestamp it on
@@ -154,21 +283,54 @@ reports as follows.
 Beat formats and the counters are given in the Ocalyn-CSE Interface
 Specification, Sections 6 and 7.3.
 
-6 Power
+9 Fill and Density
+==================
+
+The block's layouts carry filler cells in every free site of their rows but
+no metal or Activ fill, and timing was signed off without fill. The kit's
+density rules are judged over the whole die and in every window of 800 x 800
+µm, and the kit's deck places 35 such windows over the block's outline
+alone. The deck, run alone on the block's unfilled GDS of run margins_2,
+gives the densities below with the rules that apply.
+
+==========  ========  ============================  =============  ================
+Layer       Block     Rules                         Limits         Fill needed
+==========  ========  ============================  =============  ================
+Activ       35.46%    AFil.g, AFil.g1               35% to 55%     none
+                      AFil.g2, AFil.g3 (window)     25% to 65%
+GatPoly     20.68%    GFil.g                        at least 15%   none
+Metal1      29.35%    M1.j, M1.k                    35% to 60%     global
+                      M1Fil.h, M1Fil.k (window)     25% to 75%
+Metal2      10.52%    M2.j, M2.k                    35% to 60%     global and in
+                      M2Fil.h, M2Fil.k (window)     25% to 75%     every window
+Metal3      13.96%    M3.j, M3.k                    35% to 60%     global and in
+                      M3Fil.h, M3Fil.k (window)     25% to 75%     every window
+Metal4      10.12%    M4.j, M4.k                    35% to 60%     global and in
+                      M4Fil.h, M4Fil.k (window)     25% to 75%     every window
+Metal5       9.32%    M5.j, M5.k                    35% to 60%     global and in
+                      M5Fil.h, M5Fil.k (window)     25% to 75%     every window
+TopMetal1    5.72%    TM1.c, TM1.d                  25% to 70%     global
+TopMetal2   15.48%    TM2.c, TM2.d                  25% to 70%     global
+==========  ========  ============================  =============  ================
+
+The chip's fill must therefore bring Metal2 to Metal5 to at least 25% in
+every window over the block, and every metal to its global minimum over the
+die. Activ and GatPoly need no fill over the block, although Activ is only
+0.46 points above its global minimum. The block asks for no keep-out of its own.
+The kit's metal filler keeps 1.5 µm from drawn Metal1 and Metal2 and 2.0 µm
+from Metal3 to Metal5, and leaves out any area marked on a no-fill layer
+(datatype 23). Neither the block nor the kit's SRAM layouts carry such a
+marker. Fill on TopMetal2 between the block's straps keeps the TM2.bR
+spacing wherever a fill shape is wider than 5 µm.
+
+Fill adds coupling capacitance to every signal wire, which the sign-off
+timing did not include. The block's smallest slack is +0.272 ns for setup at
+the slow corner and +0.109 ns for hold at the fast corner, both in a
+partition (sign-off at commit 53949e2). After fill the block must be
+extracted again with its fill and timed at both corners.
+
+10 Test
 =======
-
-The block has one supply, VDD, and one ground, VSS. Its supply pins are the
-TopMetal2 straps of its grid, which run east to west across the whole die.
-The chip grid joins them at the west and east edges of the block. A chip
-strap on TopMetal2 that runs beside them keeps the kit's TM2.bR spacing of
-the Ocalyn-CSE Design Specification, Section 8.
-
-The static IR-drop limit of 3% per rail is met inside the block, from its
-supply pins to every cell. The drop of the chip grid up to those pins is not
-part of it and must be budgeted by the integrator.
-
-7 Test
-======
 
 The block has eight scan chains with full scan, clock gates included. Chains
 0 to 6 shift on ``clk`` and chain 7 on ``ring_clk``. Each chain passes through
@@ -177,21 +339,32 @@ the top's logic first and then through ``u_chan0`` to ``u_chan3``. In
 ``rst_n`` and ``ring_rst_n`` directly. The BIST ports of the SRAMs are tied
 inactive inside the block and cannot be reached from the chip.
 
-8 Estimates
-===========
+11 Open Items
+=============
 
-The figures below are estimates, and the reason for each is given.
+The items below are open at the block level. Each is given with its figure
+and the run that measured it.
 
-===============================  ==============================================
-Figure                           Basis
-===============================  ==============================================
-Cell count, 213,667              routed layout of both levels (4 x 45,764 +
-                                 30,611), until RTL freeze
-Outline 2.937 x 2.351 mm         width from the netlist until RTL freeze, at
-                                 most 2,977 µm under 7 mm²
-Top-level timing                 partitions timed by their abstract views until
-                                 flat timing across the hierarchy confirms it
-===============================  ==============================================
+==============================  ==========================================  ======================
+Item                            Figure                                      Run
+==============================  ==========================================  ======================
+Density                         no fill in the layouts; the block alone     kit's density deck
+                                fails M1.j to M5.j, TM1.c, TM2.c and        on margins_2
+                                M2Fil.h to M5Fil.h (Section 9)
+Co-sited sectors                with sectors at 0, -3 and -6 dB at one      reference model
+                                timing the two weaker get a wrong PCI,
+                                winner to runner-up ratio 0.46 to 0.5
+                                (Design Review, W1)
+Wire capacitance estimate       49.6% (partition) and 40.2% (top) of nets   make rc-report on
+after global route              of 100 µm or more within 10% of             margins_2
+                                extraction, against 90%
+Wire delay estimate after       492 of the 500 worst partition paths        make rc-report on
+global route                    within 5%, against 500                      margins_2
+Stage setup margins             largest excess over sign-off 0.451, 0.342   make rc-report on
+                                and 0.191 ns against margins of 0.37, 0.17  margins_2
+                                and 0.17 ns; no endpoint that met a margin
+                                failed at sign-off
+==============================  ==========================================  ======================
 
-Figures measured by synthesis, layout and sign-off runs are recorded in the
-run table of the repository, each with the run that made it.
+The last three items concern the flow's estimates and not the signed-off
+layout, whose timing is judged on extracted wires.

@@ -16,7 +16,7 @@ KIT_MODELS    := $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v \
                  $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 SIM_DEFINES   := FUNCTIONAL
 
-.PHONY: checks xprop scan-shift flat-timing tm2-spacing equiv \
+.PHONY: checks xprop scan-shift flat-timing tm2-spacing equiv exceptions \
         $(foreach level,$(LEVELS),check-stage-$(level) xprop-$(level) scan-shift-$(level) \
                                   tm2-spacing-$(level) equiv-$(level))
 
@@ -185,3 +185,32 @@ endef
 $(foreach level,$(LEVELS),$(eval $(call equiv_rules,$(level))))
 
 equiv: $(addprefix equiv-,$(LEVELS))
+
+# ------------------------------------------------------------------------------
+# Endpoints that each timing exception covers
+# ------------------------------------------------------------------------------
+# Each level alone, in each mode at the slow corner, as sign-off times them.
+# The table is written to $(EXCEPTIONS)/table.rst.
+EXCEPTIONS       := $(CHECKS)/exceptions
+EXCEPTION_CORNER := slow_1p08V_125C
+
+exception_spef = $(if $(filter $(STAGE_$(1)),$(EXTRACTED)),$(LAYOUT)/$(1)/$(STAGE_$(1))_$(EXCEPTION_CORNER).spef,$(SPEF_$(1)))
+
+# $(call exception_session,LEVEL,MODE)
+exception_session = mkdir -p $(EXCEPTIONS)/$(1)_$(2) && \
+  KIT_VIEW=$(KIT)/kit.tcl LEVEL=$(1) MODE=$(2) CORNER=$(EXCEPTION_CORNER) SDC=constraints/$(1)_$(2).sdc \
+  NETLIST=$(NETLIST_$(1)) SPEF=$(call exception_spef,$(1)) \
+  BLOCK_LEFS="$(block_lefs_$(1))" BLOCK_LIBS="$(block_libs_$(1))" \
+  CLOCK_TREE_BUILT=$(if $(filter $(STAGE_$(1)),$(TREE_STAGES)),1,0) OUT=$(EXCEPTIONS)/$(1)_$(2) \
+  $(PLACE_ROUTE) -threads 4 -no_splash -exit scripts/exceptions.tcl \
+  >$(EXCEPTIONS)/$(1)_$(2)/session.log 2>&1 \
+  || { tail -20 $(EXCEPTIONS)/$(1)_$(2)/session.log; exit 1; }
+
+exceptions: $(addprefix check-stage-,$(LEVELS))
+	@rm -rf $(EXCEPTIONS)
+	@$(foreach level,$(LEVELS),$(foreach mode,$(FLAT_MODES),$(call exception_session,$(level),$(mode)) && )) true
+	@$(PYTHON) scripts/exceptions_table.py \
+	  $(foreach level,$(LEVELS),$(foreach mode,$(FLAT_MODES),$(EXCEPTIONS)/$(level)_$(mode)/exceptions.tsv)) \
+	  >$(EXCEPTIONS)/table.rst
+	@echo "exceptions: cse_channel at $(STAGE_cse_channel) ($(WIRES_cse_channel)), ocalyn_cse at $(STAGE_ocalyn_cse) ($(WIRES_ocalyn_cse))"
+	@cat $(EXCEPTIONS)/table.rst
