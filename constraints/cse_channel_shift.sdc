@@ -82,9 +82,10 @@ set_output_delay {*}$ring_edge -min 0.0  $ring_outputs
 # ----------------------------------------------------------------------------
 
 # Both resets are asynchronous. With the bypass set they reach every
-# register's reset pin. The whole path from the top's pin is bounded to
-# 6 ns, and the top's route to the farthest partition takes up to 1.8 ns,
-# so the partition keeps 4 ns of it.
+# register's reset pin, and the data pins of the three synchronizers that
+# carry one domain's reset into the other. The whole path from the top's pin
+# is bounded to 6 ns, and the top's route to the farthest partition takes up
+# to 1.8 ns, so the partition keeps 4 ns of it.
 set_max_delay 4.0 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}] ;# no hold check on an asynchronous input
 

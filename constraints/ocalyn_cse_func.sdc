@@ -104,8 +104,9 @@ set_output_delay {*}$ring_edge -min 0.0              [get_ports {scan_out[7]}]
 # Resets
 # ----------------------------------------------------------------------------
 
-# Both resets are asynchronous and reach only reset synchronizers, so only
-# their wire delay is bounded, to one main-clock period.
+# Both resets are asynchronous and reach only reset synchronizers, here and
+# in the partitions, so only their wire delay is bounded, to one main-clock
+# period.
 set_max_delay 6.0 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}] ;# no hold check on an asynchronous input
 

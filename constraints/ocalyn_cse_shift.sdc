@@ -77,7 +77,9 @@ set_output_delay {*}$ring_edge -min 0.0  $ring_outputs
 # ----------------------------------------------------------------------------
 
 # Both resets are asynchronous. With the bypass set they reach every
-# register's reset pin, and their wire delay is bounded to 6 ns.
+# register's reset pin, the data pins of the synchronizers that carry one
+# domain's reset into the other, and the partitions' reset pins, and their
+# wire delay is bounded to 6 ns.
 set_max_delay 6.0 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}] ;# no hold check on an asynchronous input
 
