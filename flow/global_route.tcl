@@ -107,6 +107,7 @@ if {[file exists $reports/global_route_congestion.rpt]} {
   set congested [regexp -all {violation type} [read [open $reports/global_route_congestion.rpt]]]
 }
 
+source $::env(FLOW)/rc_coupling.tcl
 estimate_parasitics -global_routing
 save_stage global_route
 stage_figures global_route [list congested_gcells $congested antenna_nets $antennas]

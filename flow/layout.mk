@@ -19,8 +19,9 @@ PARTITION_VIEW_FILES := $(PARTITION_VIEWS)/cse_channel.lef \
 
 LAYOUT_STAGES        := floorplan macros pins scan_swap pdn global_place scan_stitch place \
                         cts global_route route final
+RC_COUPLING          := flow/rc_coupling.tcl flow/rc_coupling.py flow/rc_coupling_table.tcl flow/spef.py
 LAYOUT_COMMON        := flow/load.tcl flow/settings_kit.tcl $(KIT)/kit.tcl $(LAYER_RC) flow/layer_rc_table.tcl \
-                        flow/clock_rc_table.tcl $(RCX_RULES)
+                        flow/clock_rc_table.tcl $(RCX_RULES) $(RC_COUPLING)
 
 $(foreach level,$(LEVELS), \
   $(eval PLACED_DEF_$(level) := $(LAYOUT)/$(level)/place.def) \
@@ -176,10 +177,13 @@ floorplan-check: $(foreach level,$(LEVELS),$(LAYOUT)/$(level)/place.stamp)
 # Wire values and stage margins
 # ------------------------------------------------------------------------------
 # Each routed level gets a reference extraction, the global-route estimate of
-# each layer alone, its worst setup paths on extracted and on estimated wires
-# and the setup slack of every endpoint at each stage. rc-fit writes the
-# fitted table from them. rc-report holds the table and the stage margins to
-# their targets, against the endpoint slacks of the sign-off run.
+# each layer alone with the global routes and the tracks of every gcell, its
+# worst setup paths on extracted and on estimated wires and the setup slack
+# of every endpoint at each stage. rc-fit writes the per-layer table from
+# them, and rc-coupling-fit the ground and coupling values with which the
+# global-route stage weights its last estimate by track usage. rc-report
+# holds the tables and the stage margins to their targets, against the
+# endpoint slacks of the sign-off run.
 RC_STAGES := place cts global_route route
 
 define rc_rules
@@ -199,15 +203,19 @@ $(foreach level,$(LEVELS),$(eval $(call rc_rules,$(level))))
 
 RC_STAMPS := $(foreach level,$(LEVELS),$(LAYOUT)/$(level)/rc.stamp)
 
-.PHONY: rc-data rc-fit rc-report
+.PHONY: rc-data rc-fit rc-coupling-fit rc-report
 rc-data: $(RC_STAMPS)
 
-# Writes the committed table anew, which starts every layout over.
+# Each writes its committed table anew, which starts every layout over.
 rc-fit: $(RC_STAMPS)
 	python3 flow/rc_fit.py --levels $(foreach level,$(LEVELS),$(LAYOUT)/$(level)) \
 	  --output flow/layer_rc_table.tcl
 	python3 flow/rc_clock_fit.py --levels $(foreach level,$(LEVELS),$(LAYOUT)/$(level)) \
 	  --output flow/clock_rc_table.tcl
+
+rc-coupling-fit: $(RC_STAMPS)
+	python3 flow/rc_coupling_fit.py --levels $(foreach level,$(LEVELS),$(LAYOUT)/$(level)) \
+	  --output flow/rc_coupling_table.tcl
 
 rc-report: $(RC_STAMPS)
 	python3 flow/rc_report.py --pending signoff/pending --output $(LAYOUT)/rc_report.txt \

@@ -9,7 +9,9 @@ set count  500
 
 # The extracted side reads the routed database with the reference
 # extraction, the estimated side the global-route database with the fitted
-# values. Both are timed at the slow corner in functional operation.
+# values, coupled to track usage as the flow times it there. The estimate
+# of the per-layer table alone is kept beside it. Both sides are timed at
+# the slow corner in functional operation.
 if {$wires eq "extracted"} {
   set ::clock_tree_built 1
   open_stage final
@@ -17,6 +19,8 @@ if {$wires eq "extracted"} {
 } else {
   set ::clock_tree_built 1
   open_stage global_route
+  estimate_parasitics -global_routing -spef_file $rc_dir/grt_table.spef
+  source $::env(FLOW)/rc_coupling.tcl
   estimate_parasitics -global_routing -spef_file $rc_dir/grt_fitted.spef
   set file [open $rc_dir/grt_fitted_scale.txt w]
   puts $file [rc_scale $corner]

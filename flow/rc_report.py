@@ -10,7 +10,7 @@ from pathlib import Path
 import numpy as np
 
 sys.path.insert(0, str(Path(__file__).parent))
-from spef import pin_cap, read_pin_caps, read_spef  # noqa: E402
+from spef import pin_cap, read_pin_caps, read_spef, read_totals  # noqa: E402
 
 LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
 STAGES = ["place", "cts", "global_route", "route"]
@@ -38,10 +38,14 @@ def read_lines(path):
 def net_capacitance(rc_dir, pin_caps):
     extracted = read_spef(rc_dir / "extracted.spef")
     estimated = read_spef(rc_dir / "grt_fitted.spef")
+    if not (rc_dir / "grt_table.spef").exists():
+        fail(f"{rc_dir / 'grt_table.spef'} is missing")
+    table = read_totals(rc_dir / "grt_table.spef")
     scale = float(read_lines(rc_dir / "grt_fitted_scale.txt")[0])
     units = {layer: read_spef(rc_dir / f"grt_{layer}.spef") for layer in LAYERS}
     wire = []
     load = []
+    table_wire = []
     unpriced = set()
     for name, net in extracted.items():
         if name not in estimated or estimated[name]["pins"] != net["pins"] or name not in units[LAYERS[0]]:
@@ -56,10 +60,11 @@ def net_capacitance(rc_dir, pin_caps):
                 unpriced.add(f"{cell}/{pin}")
             pins += value or 0.0
         wire.append(estimated[name]["c"] / scale / net["c"])
+        table_wire.append(table[name] / scale / net["c"])
         load.append((estimated[name]["c"] + pins) / (net["c"] * scale + pins))
     if not wire:
         fail(f"{rc_dir}: no net of {MIN_LENGTH_UM:.0f} um matched")
-    return np.array(wire), np.array(load), len(extracted), unpriced
+    return np.array(wire), np.array(load), np.array(table_wire), len(extracted), unpriced
 
 
 # ------------------------------------------------------------------------------
@@ -155,18 +160,20 @@ def main():
     # Capacitance and delay of each level
     report.append("Net capacitance after global routing, nets of 100 um and more")
     report.append("")
-    report.append(f"{'level':12s} {'nets':>6s} {'fitted':>6s} {'wire':>6s} {'load':>6s}   "
+    report.append(f"{'level':12s} {'nets':>6s} {'fitted':>6s} {'wire':>6s} {'load':>6s} {'table':>6s}   "
                   f"{'wire ratio 5/50/95%':>22s}  verdict")
     delay_rows = []
     for name, layout, _ in args.level:
         rc_dir = Path(layout) / "rc"
-        wire, load, total, unpriced = net_capacitance(rc_dir, pin_caps)
+        wire, load, table_wire, total, unpriced = net_capacitance(rc_dir, pin_caps)
         if unpriced:
             fail(f"{name}: no pin capacitance for {sorted(unpriced)[:5]}")
         wire_share = float(np.mean(np.abs(wire - 1.0) <= CAP_TOLERANCE))
         load_share = float(np.mean(np.abs(load - 1.0) <= CAP_TOLERANCE))
+        table_share = float(np.mean(np.abs(table_wire - 1.0) <= CAP_TOLERANCE))
         low, middle, high = np.percentile(wire, [5, 50, 95])
-        report.append(f"{name:12s} {total:6d} {len(wire):6d} {100 * wire_share:5.1f}% {100 * load_share:5.1f}%   "
+        report.append(f"{name:12s} {total:6d} {len(wire):6d} {100 * wire_share:5.1f}% {100 * load_share:5.1f}% "
+                      f"{100 * table_share:5.1f}%   "
                       f"{low:6.3f} {middle:6.3f} {high:6.3f}  "
                       f"{verdict(f'rc-capacitance-{name}', wire_share >= CAP_SHARE)}")
 
@@ -180,9 +187,11 @@ def main():
                           f"{verdict(f'rc-delay-{name}', bool(within.all()))}")
         delay_rows.append(f"{'':12s} worst: {paths[worst][0]} -> {paths[worst][1]}, ratio {arrivals[worst]:.3f}")
     report.append("")
-    report.append("Wire is the estimated over the extracted capacitance of the net. Load adds")
-    report.append("the pins' capacitance to both, at the slow corner. The target is 90% of the")
-    report.append("nets within 10% on wire capacitance.")
+    report.append("Wire is the estimated over the extracted capacitance of the net, with the")
+    report.append("coupling to track usage that the flow times global routes with. Load adds")
+    report.append("the pins' capacitance to both, at the slow corner. Table is the wire share")
+    report.append("of the per-layer values alone. The target is 90% of the nets within 10% on")
+    report.append("wire capacitance.")
     report.append("")
     report.append("Worst setup paths at the slow corner, delay on global routes over extracted")
     report.append("")

@@ -39,3 +39,8 @@ foreach layer $layers {
 price_layers "" 1
 estimate_parasitics -global_routing -spef_file $rc_dir/grt_vias.spef
 puts "rc_sample: layers $layers, vias $vias"
+
+# Global routes and the tracks of every gcell, for the coupling fit
+source $::env(FLOW)/rc_coupling.tcl
+write_global_route_segments $rc_dir/segments.txt
+write_gcell_tracks $rc_dir/tracks.txt

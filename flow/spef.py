@@ -98,3 +98,60 @@ def pin_cap(caps, cell, pin):
     if (cell, pin) in caps:
         return caps[(cell, pin)]
     return caps.get((cell, pin.split("[")[0]))
+
+
+def read_name_map(spef, out=None):
+    """Reads an open SPEF file up to its first net, copying the lines to out
+    where given. Returns the name map, the capacitance unit in pF and the
+    first line of the first net."""
+    names = {}
+    cap_unit = 1.0
+    for line in spef:
+        if line.startswith("*D_NET"):
+            return names, cap_unit, line
+        if out is not None:
+            out.write(line)
+        if line.startswith("*C_UNIT"):
+            fields = line.split()
+            cap_unit = float(fields[1]) * UNITS[fields[2]]
+        elif re.match(r"\*\d+\s", line):
+            key, value = line.split(None, 1)
+            names[key] = value.strip()
+    return names, cap_unit, ""
+
+
+def read_totals(path):
+    """Returns the total capacitance of each net in pF, from the *D_NET lines
+    alone."""
+    with open(path) as spef:
+        names, cap_unit, line = read_name_map(spef)
+        text = line + spef.read()
+    totals = {names.get(name, name): float(value) * cap_unit
+              for name, value in re.findall(r"^\*D_NET\s+(\S+)\s+(\S+)", text, re.M)}
+    if not totals:
+        raise ValueError(f"{path}: no nets read")
+    return totals
+
+
+def scale_nets(source, target, factors):
+    """Copies a SPEF file with the capacitances of each net multiplied by its
+    factor, by net name. Resistances, and nets without a factor, are kept."""
+    with open(source) as spef, open(target, "w") as out:
+        names, _, line = read_name_map(spef, out)
+        factor = None
+        in_caps = False
+        while line:
+            if line.startswith("*D_NET"):
+                fields = line.split()
+                factor = factors.get(names.get(fields[1], fields[1]))
+                in_caps = False
+                if factor is not None:
+                    line = f"*D_NET {fields[1]} {float(fields[2]) * factor:.6g}\n"
+            elif line.startswith("*"):
+                in_caps = line.startswith("*CAP")
+            elif in_caps and factor is not None and line.strip():
+                fields = line.split()
+                fields[-1] = f"{float(fields[-1]) * factor:.6g}"
+                line = " ".join(fields) + "\n"
+            out.write(line)
+            line = spef.readline()

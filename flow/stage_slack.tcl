@@ -13,7 +13,11 @@ open_stage $stage
 switch $stage {
   place        -
   cts          { estimate_parasitics -placement }
-  global_route { estimate_parasitics -global_routing; price_clock_routes }
+  global_route {
+    source $::env(FLOW)/rc_coupling.tcl
+    estimate_parasitics -global_routing
+    price_clock_routes
+  }
   route        { read_extracted $results/route.spef }
   default      { error "stage_slack: no timing for stage $stage" }
 }

@@ -44,3 +44,7 @@ clock_1,ocalyn_cse,final,0.187,0.000,0.090,,0,569350,33853,as above; sign-off se
 clock_2,ocalyn_cse,route,0.118,0.000,0.087,65,0,568256,33718,clock ratio by level (0.930 and 0.903); global route left 65 gcell edges short at the transform's west side; sign-off setup +0.180 hold +0.093
 clock_3,cse_channel,final,0.246,0.000,0.096,0,0,788433,47403,clock ratio by level (0.928 and 0.931) from clock_2; repair slew back to 40%; sign-off setup +0.281 hold +0.109
 clock_3,ocalyn_cse,final,0.289,0.000,0.095,0,0,574047,34267,as above; sign-off setup +0.307 hold +0.109; every stage margin held
+coupling_2,cse_channel,final,0.235,0.000,0.092,24,,,47231,wire capacitance coupled to track usage at global route (values from coupling_1); sign-off setup +0.264 hold +0.099
+coupling_2,ocalyn_cse,final,0.297,0.000,0.067,719,,,34188,as above; sign-off setup +0.302 hold +0.095
+clock_4,cse_channel,final,0.248,0.000,0.095,30,0,788433,47403,clock pricing of clock_3 and the coupling of coupling_2; sign-off setup +0.276 hold +0.109
+clock_4,ocalyn_cse,final,0.274,0.000,0.102,699,0,567247,33666,as above; sign-off setup +0.299 hold +0.120; delay 500 of 500 at both levels; every stage margin held
