@@ -25,6 +25,7 @@
     "rtl/cse_tone_mem.v",
     "rtl/cse_derotate_rom.v",
     "rtl/cse_derotate.v",
+    "rtl/cse_estimate.v",
     "rtl/cse_fft.v",
     "rtl/cse_equalizer.v",
     "rtl/cse_sss_lane.v",

@@ -128,27 +128,53 @@ They are listed with their severity, their status and what covers them.
 ===  ========  ========================================  ========================================  ==============================
 ID   Severity  Failing case                              Fix or reason for none                    Covered by
 ===  ========  ========================================  ========================================  ==============================
-W1   medium    The equalizer Z(k) = Y_sss(k)             Accepted at RTL freeze. A flat estimate   reference model. The top
-               conj(Y_pss(k)) d_pss(k) takes its         per N_ID_2, h = sum of Y_pss(k) d_pss(k)  bench, run test=cosited, uses
-               channel estimate from a PSS symbol that   and Z(k) = Y_sss(k) conj(h), would raise  sector phases with a margin of
-               holds every co-sited sector. Without      the ratios in the same cases to between   1.28. Unequal sectors are not
-               noise, three equal sectors at one timing  1.62 and 2.17, but it costs one 127-tone  tested.
-               are told apart by a ratio of winner to    accumulation per N_ID_2, which puts
-               runner-up of 1.31 at best and 1.15        sss_cycles at about 2,670 against the
-               typically. With sectors at 0, -3 and -6   goal of 2,600, and it follows
-               dB the two weaker get a wrong PCI (ratio  frequency-selective channels less well.
-               0.46 to 0.5).
+W1   medium    The equalizer Z(k) = Y_sss(k)             Fixed. The estimate of each N_ID_2 is     reference model tests of the
+               conj(Y_pss(k)) d_pss(k) took its channel  formed over blocks of 16 tones, the       estimate and of sites of three
+               estimate from a PSS symbol that holds     three N_ID_2 separated by the inverse     sectors on one and two paths.
+               every co-sited sector. Without noise,     Gram matrix of each block, while the PSS  Top bench runs test=cosited,
+               three equal sectors at one timing were    and SSS transforms run (Ocalyn-CSE        test=site_flat and
+               told apart by a ratio of winner to        Design Specification, Section 3.3).       test=site_paths.
+               runner-up of 1.31 at best and 1.15        sss_cycles stays at 2,539. Over 200
+               typically. With sectors at 0, -3 and -6   model sites the weakest sector's phase
+               dB the two weaker got a wrong PCI (ratio  margin (5th percentile) rose from 0.24
+               0.46 to 0.5).                             to 1.31 (0, -3, -6 dB) and from 0.71 to
+                                                         1.98 (equal) on one path, and from 0.15
+                                                         to 0.96 and from 0.64 to 1.47 on two
+                                                         paths. Wrong PCIs fell from 207, 43, 291
+                                                         and 112 of 600 to none. The cosited
+                                                         bench case rose from 1.28, 1.33 and 1.30
+                                                         to 2.43, 2.32 and 2.10. An N_ID_2 whose
+                                                         own peak lies 5 or more samples after
+                                                         its candidate's is now lost.
 W2   low       With THRESH at 0x0100 a cell 12 dB above  Usage rule. THRESH is kept at 0x0200 or   reference model. The bench
                the noise is also detected 128 samples    above, where no such detection appears    cases use 0x0200 to 0x0400.
                before its peak, where the cyclic prefix  (Ocalyn-CSE Design Specification,
                of the PSS symbol matches the last taps   Section 2.3). The reset value is 0x0400.
                of the replica.
 W3   low       The magnitude max + min/2 can be 11.8%    Accepted. The reference model makes the   partition bench, every case,
-               high, more than the difference between    same choice bit for bit. The effect of    reports checked bit for bit.
-               the magnitudes of two bins midway         7 kHz of residual offset on the search    No case reaches the wrong bin.
-               between their centres. A cell at +12 kHz  has not been measured.
-               can report the +5 kHz bin, and the
-               derotation then leaves 7 kHz.
+               high, more than the difference between    same choice bit for bit. Without noise    reports checked bit for bit.
+               the magnitudes of two bins midway         the bin choice leaves at most 8.5 kHz (a  Reference model test of the
+               between their centres. A cell at +12 kHz  cell at 6.5 kHz reported in the 15 kHz    search at +12 kHz in the +5
+               can report the +5 kHz bin, and the        bin). A cell at 6 dB was found in 100 of  kHz bin and at +6.5 kHz in the
+               derotation then leaves 7 kHz.             100 draws at 7 kHz and at 8.5 kHz of      +15 kHz bin.
+                                                         residual, phase margin 2.88 and 2.58
+                                                         (5th percentile). Co-sited sites at 0,
+                                                         -3 and -6 dB were all found at 7 kHz
+                                                         (300 sectors, 1.07). At 8.5 kHz 6 of 300
+                                                         sectors, all at -6 dB, got a wrong PCI,
+                                                         which stays open.
+W4   medium    A candidate lists every N_ID_2 detected   Open. The estimate is taken over 16-tone  reference model, 100 draws at
+               within its 16-sample window at the peak   blocks, and a late entry turns its phase  each offset. Top bench, run
+               of the largest. An entry whose own peak   by 2 pi x 5 x 16 / 128 across a block at  test=windows, holds an entry 4
+               lies 5 or more samples after that peak    5 samples. The equalizer before the W1    samples late (margin 1.28).
+               gets a wrong PCI: 15 of 100 at 5          fix found these up to the 9-sample
+               samples, 94 of 100 at 6 and all at 7 to   cyclic prefix. Blocks of 8 tones reach 9
+               9.                                        samples for about 600 more flip-flops,
+                                                         but got 5 of 600 two-path sectors and 13
+                                                         of 600 at 5 kHz residual wrong. Windows
+                                                         moved 2 samples later reach 6 samples,
+                                                         but got 20 of 300 co-sited sectors at 5
+                                                         kHz residual wrong.
 ===  ========  ========================================  ========================================  ==============================
 
 4 Review of the Built Design

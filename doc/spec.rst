@@ -194,11 +194,12 @@ Unit                  Function
 ``cse_tone_mem``      four 256x32 SRAMs as two bank pairs, A and B
 ``cse_fft``           radix-2 transform, one butterfly a cycle, 16-bit I and
                       Q halved at each stage, whose complex multiplier also
-                      forms Y_sss(k) conj(Y_pss(k)) for the search
+                      forms Y_sss(k) conj(h(k)) for the search
 ``cse_derotate``      twiddle factors with the bin rotation folded in, inside
                       ``cse_fft``
-``cse_equalizer``     sign by d_pss(k), limit and registered fan-out to the
-                      lanes
+``cse_estimate``      channel estimate h(k) of each N_ID_2 per block of 16
+                      tones, inside ``cse_fft``
+``cse_equalizer``     limit and registered fan-out to the lanes
 ``cse_sss_lane``      one m1 shift, two 21-bit accumulators, one tone a cycle
                       (28 copies)
 ``cse_sss_max``       lane metrics from a common bus into a running maximum
@@ -243,13 +244,102 @@ pair A while that search runs.
 3.3 Equalization and search
 ---------------------------
 
-The search forms Z(k) = Y_sss(k) conj(Y_pss(k)) d_pss(k) one tone a cycle.
-The product uses the transform's own multiplier (16-bit data by a 12-bit
-factor), with Y_pss(k) limited to 12 bits in the place of the twiddle. A PSS
-tone reaches that limit only some 18 dB above the level that the AGC aims
-at. The product is divided by 64 and limited to +/-8191, so that its
-negation fits 14 bits, and d_pss(k) is applied as a sign. At the AGC's target
-level a tone pair gives about 1,000.
+The search forms Z(k) = Y_sss(k) conj(h(k)) one tone a cycle, where h(k) is
+the channel estimate of the searched N_ID_2 at tone k. The PSS symbol of a
+co-sited site holds the PSS of every sector, so the per-tone estimate
+Y_pss(k) d_pss(k) would carry the other sectors' PSS at full strength. The
+three PSS sequences are separable over a band of tones but not tone by tone,
+and ``cse_estimate`` therefore forms h(k) per block of 16 FFT bins (block =
+bin / 16). Block 4 holds bin 64, which carries no tone, and has 15 tones.
+
+While the last stage of the PSS transform writes its tones, ``cse_estimate``
+sums Y_pss(k) d_i(k) over each block for all three N_ID_2 i. The upper
+outputs of that stage fill blocks 0 to 3 and the lower ones blocks 4 to 7,
+one tone of each a cycle. Once the transform ends, a pass of 144 products,
+one a cycle, replaces the three sums R_b of each block b by W_b R_b / 64.
+W_b is 16 G_b^-1 scaled by 64 and rounded, and G_b is the Gram matrix of the
+three PSS sequences over the block, so the other two sectors cancel wherever
+the channel is flat over the block. The pass ends within the SSS transform,
+and the estimate costs no cycles. Its 24 values of 24 bits are held in
+registers.
+
+The arithmetic of the estimate and the product is given below. Rounding is
+by floor unless stated, and each part (real and imaginary) is treated alike.
+
+=======================  ====================================================
+Step                     Value
+=======================  ====================================================
+Block sum                r_i,b = sum over the block of d_i(k) Y_pss(k), exact
+                         (20 bits)
+Held sum                 R_i,b = r_i,b / 16, limited to 12 bits
+Estimate                 h_i,b = (W_b R_b + 32) / 64 for row i, limited to 12
+                         bits, weights of 8 bits
+Product                  Y_sss(k) conj(h_i,b) / 64, limited to +/-8191
+=======================  ====================================================
+
+The search reads h of its N_ID_2 and of the tone's block two cycles ahead
+and uses it in the place of the twiddle in the transform's own multiplier
+(16-bit data by a 12-bit factor). An estimate reaches the 12-bit limit only
+some 18 dB above the level that the AGC aims at. The product is limited to
++/-8191 so that its negation fits 14 bits, and at the AGC's target level a
+tone pair gives about 1,000.
+
+The block width follows from a two-path channel. Its second path arrives 4
+samples (1.04 us, some 310 m of extra path) after the first and 3 dB below
+it, as a reflection from a building a few streets away gives in a city drive
+test. Its RMS delay spread of 0.49 us lies between those of the Extended
+Vehicular A and Extended Typical Urban profiles (0.36 and 0.99 us, 3GPP TS
+36.101, Annex B.2) and well within the cyclic prefix of 2.34 us. Over B
+tones the second path turns by 4 B / 128 of a turn. The estimate holds one
+value per block, so that turn must stay within half a turn, which gives
+B = 128 / (2 x 4) = 16. A wider block averages the second path away and
+mixes the sectors again where the channel changes inside the block. A
+narrower one leaves more noise and more of the leakage that a residual
+frequency offset causes, and needs twice the registers.
+
+The choice is confirmed by the reference model over 200 random sites for
+each case below, noise as in the top bench run test=cosited (sectors at 18,
+15 and 12 dB or three at 18 dB over noise of 3 units), cells at the bin
+centre. Each entry gives the wrong PCIs among the 600 sectors and the 5th
+percentile over the sites of the weakest sector's phase margin (the ratio of
+its metric to the best other N_ID_1's at the worst of 16 phases).
+
+===================================  ===========  ===========  ===========
+Case                                 B = 8        B = 16       B = 32
+===================================  ===========  ===========  ===========
+One path, 0, -3 and -6 dB            0, 1.30      0, 1.31      0, 1.32
+Two paths, 0, -3 and -6 dB           5, 0.81      0, 0.96      0, 0.86
+Two paths, equal sectors             0, 1.21      0, 1.47      0, 1.37
+One path, equal, sectors 0, 2 and    0, 1.36      0, 0.98      203, 0.06
+4 samples late
+One path, 0, -3 and -6 dB, 5 kHz     13, 0.97     4, 1.06      4, 1.07
+residual offset
+===================================  ===========  ===========  ===========
+
+The figures of the built estimate (B = 16) against the per-tone estimate
+that it replaces are given below, for the same sites.
+
+===================================  ==================  ==================
+Case                                 Per-tone estimate   Block estimate
+===================================  ==================  ==================
+One path, 0, -3 and -6 dB            207, 0.24           0, 1.31
+One path, equal sectors              43, 0.71            0, 1.98
+Two paths, 0, -3 and -6 dB           291, 0.15           0, 0.96
+Two paths, equal sectors             112, 0.64           0, 1.47
+One path, 0, -3 and -6 dB, 5 kHz     247, 0.21           4, 1.06
+residual offset
+Two paths, 0, -3 and -6 dB, 5 kHz    338, 0.15           47, 0.78
+residual offset
+===================================  ==================  ==================
+
+The last case is a limit of the search rather than of the estimate. Its 47
+wrong PCIs are all -6 dB sectors, and the model loses more with a perfect
+estimate of each sector's channel (69 of 600 in a run of the same kind). The half turn also bounds the timing within a
+candidate. A candidate takes one peak for all its N_ID_2, and an entry whose
+own peak lies up to 4 samples after it is followed like a second path. At 5
+samples 15 of 100 such entries, 1 dB below the candidate's peak, get a wrong
+PCI, and from 6 samples nearly all, where the per-tone estimate found them
+up to the end of the cyclic prefix.
 
 Each of the 28 lanes holds one m1 shift. It adds or subtracts every tone into
 a real and an imaginary accumulator of 21 bits, the sign coming from sequence

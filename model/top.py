@@ -22,7 +22,7 @@ class SssResult:
     peak: int
     pci: int
     bin_index: int
-    metric: float
+    metric: int
     margin: float
 
     def encode(self):
@@ -34,21 +34,103 @@ def sss_hypotheses(nid2):
     return nr_sync.sss_matrix(nid2).astype(float)
 
 
-def derotated_tones(pss, sss, bin_index):
-    """Both symbols as fetched, PSS then SSS, with the bin frequency removed."""
-    stream = np.concatenate([pss, sss])
-    k = np.arange(len(stream))
-    stream = stream * np.exp(-2j * np.pi * nr_sync.BIN_OFFSETS_HZ[bin_index] * k / nr_sync.SAMPLE_RATE)
-    size = nr_sync.FFT_SIZE
-    return nr_sync.tones_of(stream[:size]), nr_sync.tones_of(stream[size:])
+# Arithmetic of the search
+
+ESTIMATE_BLOCK = 16
+ESTIMATE_BLOCKS = nr_sync.FFT_SIZE // ESTIMATE_BLOCK
+WEIGHT_ONE = 64
+FACTOR_LIMIT = (1 << 11) - 1
+PRODUCT_LIMIT = 8191
+METRIC_MAX = (1 << 22) - 1
+
+
+def floor_complex(value):
+    return np.floor(value.real) + 1j * np.floor(value.imag)
+
+
+def limited(value, low, high):
+    return np.clip(value.real, low, high) + 1j * np.clip(value.imag, low, high)
+
+
+@lru_cache(maxsize=None)
+def pss_matrix():
+    return np.array([nr_sync.pss_sequence(nid2) for nid2 in range(3)], dtype=np.int64)
+
+
+@lru_cache(maxsize=None)
+def estimate_blocks():
+    """Block of each tone, its FFT bin over 16. Block 4 lacks bin 64 and has 15 tones."""
+    return nr_sync.TONE_BINS // ESTIMATE_BLOCK
+
+
+@lru_cache(maxsize=None)
+def estimate_weights():
+    """(8, 3, 3) integer weights of each block, 16 G^-1 scaled by 64.
+
+    G is the Gram matrix of the three PSS sequences over the block's tones,
+    so the weights turn the three block sums into the channels of the three
+    N_ID_2, each free of the other two where the channel is flat over the
+    block.
+    """
+    blocks = estimate_blocks()
+    weights = np.zeros((ESTIMATE_BLOCKS, 3, 3), dtype=np.int64)
+    for b in range(ESTIMATE_BLOCKS):
+        d = pss_matrix()[:, blocks == b]
+        inverse = np.linalg.inv((d @ d.T).astype(float))
+        weights[b] = nr_sync.round_half_up(WEIGHT_ONE * ESTIMATE_BLOCK * inverse)
+    return weights
+
+
+def design_tones(pss, sss, bin_index):
+    """Tones of both symbols at the design's scale.
+
+    Each symbol is derotated from its own first sample. The fetch scales by
+    64 and the transform halves at each of its 7 stages, so a tone is half
+    the DFT of the raw samples. The rounding inside the transform is left
+    out.
+    """
+    k = np.arange(nr_sync.FFT_SIZE)
+    turn = np.exp(-2j * np.pi * nr_sync.BIN_OFFSETS_HZ[bin_index] * k / nr_sync.SAMPLE_RATE)
+    return nr_sync.tones_of(pss * turn) / 2, nr_sync.tones_of(sss * turn) / 2
+
+
+def channel_estimate(pss_tones):
+    """(3, 127) channel of each N_ID_2 at each tone, as the design forms it.
+
+    The block sums of Y_pss(k) d_pss(k) for each N_ID_2 are divided by 16
+    (floor) and limited to 12 bits. Each block's three sums are combined by
+    its weights, divided by 64 with rounding and limited to 12 bits again.
+    """
+    blocks = estimate_blocks()
+    sums = np.zeros((3, ESTIMATE_BLOCKS), dtype=complex)
+    for b in range(ESTIMATE_BLOCKS):
+        tones = blocks == b
+        sums[:, b] = pss_matrix()[:, tones] @ pss_tones[tones]
+    held = limited(floor_complex(sums / ESTIMATE_BLOCK), -FACTOR_LIMIT - 1, FACTOR_LIMIT)
+    combined = np.einsum("bij,jb->ib", estimate_weights(), held)
+    rounding = (WEIGHT_ONE // 2) * (1 + 1j)
+    estimate = limited(floor_complex((combined + rounding) / WEIGHT_ONE), -FACTOR_LIMIT - 1, FACTOR_LIMIT)
+    return estimate[:, blocks]
+
+
+def equalized(pss_tones, sss_tones, nid2):
+    """Z(k) = Y_sss(k) conj(h(k)) over 64 (floor), limited to +/-8191."""
+    h = channel_estimate(pss_tones)[nid2]
+    return limited(floor_complex(sss_tones * np.conj(h) / 64), -PRODUCT_LIMIT, PRODUCT_LIMIT)
 
 
 def search(pss_tones, sss_tones, nid2):
     """N_ID_1 with the largest |re| + |im|, lowest on a tie, and the 336 accumulators."""
-    z = sss_tones * np.conj(pss_tones) * nr_sync.pss_sequence(nid2)
-    accumulator = sss_hypotheses(nid2) @ z
+    accumulator = sss_hypotheses(nid2) @ equalized(pss_tones, sss_tones, nid2)
     metric = np.abs(accumulator.real) + np.abs(accumulator.imag)
     return int(np.argmax(metric)), accumulator
+
+
+def design_metric(pss, sss, bin_index, nid2, nid1):
+    """Metric of one hypothesis as the design reports it, from the raw symbols."""
+    pss_tones, sss_tones = design_tones(pss, sss, bin_index)
+    accumulator = sss_hypotheses(nid2)[nid1] @ equalized(pss_tones, sss_tones, nid2)
+    return min(METRIC_MAX, int(round(abs(accumulator.real) + abs(accumulator.imag))))
 
 
 def phase_margin(accumulator, winner):
@@ -74,11 +156,11 @@ def candidate_results(candidate, pss, sss):
     for nid2 in candidate.nid2_list():
         bin_index = candidate.bins[nid2]
         if bin_index not in tones:
-            tones[bin_index] = derotated_tones(pss, sss, bin_index)
+            tones[bin_index] = design_tones(pss, sss, bin_index)
         nid1, accumulator = search(*tones[bin_index], nid2)
-        metric = abs(accumulator[nid1].real) + abs(accumulator[nid1].imag)
+        metric = min(METRIC_MAX, int(round(abs(accumulator[nid1].real) + abs(accumulator[nid1].imag))))
         margin = phase_margin(accumulator, nid1)
-        results.append(SssResult(candidate.peak, 3 * nid1 + nid2, bin_index, float(metric), float(margin)))
+        results.append(SssResult(candidate.peak, 3 * nid1 + nid2, bin_index, metric, float(margin)))
     return results
 
 

@@ -6,7 +6,7 @@ module cse_equalizer (
     input              clk,
     input              rst_n,
 
-    // Y_sss(k) conj(Y_pss(k)) from the transform datapath
+    // Y_sss(k) conj(h(k)) from the transform datapath
     input              tone_valid,
     input              tone_start,
     input       [3:0]  tone_round,
@@ -35,19 +35,6 @@ module cse_equalizer (
     // ------------------------------------------------------------------------
 
     // State bit k holds x(i + k), so bit 0 is the current element.
-    function [6:0] pss_state;
-        input integer shift;
-        integer i;
-        reg [6:0] state;
-        begin
-            state = 7'b1110110;
-            for (i = 0; i < shift; i = i + 1) begin
-                state = {state[4] ^ state[0], state[6:1]};
-            end
-            pss_state = state;
-        end
-    endfunction
-
     function [6:0] x0_state;
         input integer shift;
         integer i;
@@ -81,47 +68,30 @@ module cse_equalizer (
         end
     endfunction
 
-    localparam [6:0] PSS_0 = pss_state(0);
-    localparam [6:0] PSS_1 = pss_state(43);
-    localparam [6:0] PSS_2 = pss_state(86);
-
-    reg [6:0] pss_start;
-
-    always @(*) begin
-        case (prime_nid2)
-            2'd0:    pss_start = PSS_0;
-            2'd1:    pss_start = PSS_1;
-            default: pss_start = PSS_2;
-        endcase
-    end
-
     wire [1:0] quarter_now    = prime_round[3:2];
     wire [1:0] quarter_before = prime_round[1:0] == 2'd0 ? quarter_now - 2'd1 : quarter_now;
 
     // ------------------------------------------------------------------------
-    // Sequences d_pss(n) and x0(n + m0)
+    // Sequences x0(n + m0)
     // ------------------------------------------------------------------------
 
     // A lane's window runs past the end of its round into the next one, so
     // the lanes get x0 of the round now streaming and of the one before.
-    reg [6:0] pss_sequence;
     reg [6:0] x0_now;
     reg [6:0] x0_before;
 
     always @(posedge clk) begin
         if (prime) begin
-            pss_sequence <= pss_start;
-            x0_now       <= x0_start(quarter_now, prime_nid2);
-            x0_before    <= x0_start(quarter_before, prime_nid2);
+            x0_now    <= x0_start(quarter_now, prime_nid2);
+            x0_before <= x0_start(quarter_before, prime_nid2);
         end else begin
-            pss_sequence <= {pss_sequence[4] ^ pss_sequence[0], pss_sequence[6:1]};
-            x0_now       <= {x0_now[4] ^ x0_now[0], x0_now[6:1]};
-            x0_before    <= {x0_before[4] ^ x0_before[0], x0_before[6:1]};
+            x0_now    <= {x0_now[4] ^ x0_now[0], x0_now[6:1]};
+            x0_before <= {x0_before[4] ^ x0_before[0], x0_before[6:1]};
         end
     end
 
     // ------------------------------------------------------------------------
-    // Scaling and sign
+    // Scaling
     // ------------------------------------------------------------------------
 
     // Z keeps the product over 64, limited to +/-8191 so that its negation
@@ -145,7 +115,6 @@ module cse_equalizer (
     reg        limited_start;
     reg        limited_prime;
     reg [3:0]  limited_round;
-    reg        limited_negate;
     reg        limited_x0_now;
     reg        limited_x0_before;
     reg [13:0] limited_real;
@@ -161,40 +130,40 @@ module cse_equalizer (
         end
     end
 
-    // d_pss(n) is +/-1, a sign on Z
     always @(posedge clk) begin
         limited_round     <= tone_round;
-        limited_negate    <= pss_sequence[0];
         limited_x0_now    <= x0_now[0];
         limited_x0_before <= x0_before[0];
         limited_real      <= limit(real_scaled);
         limited_imag      <= limit(imag_scaled);
     end
 
-    reg        signed_start;
-    reg        signed_prime;
-    reg [3:0]  signed_round;
-    reg        signed_x0_now;
-    reg        signed_x0_before;
-    reg [13:0] signed_real;
-    reg [13:0] signed_imag;
+    // One more register ahead of the fan-out keeps a search at its
+    // specified latency.
+    reg        fanout_start;
+    reg        fanout_prime;
+    reg [3:0]  fanout_round;
+    reg        fanout_x0_now;
+    reg        fanout_x0_before;
+    reg [13:0] fanout_real;
+    reg [13:0] fanout_imag;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            signed_start <= 1'b0;
-            signed_prime <= 1'b0;
+            fanout_start <= 1'b0;
+            fanout_prime <= 1'b0;
         end else begin
-            signed_start <= limited_start;
-            signed_prime <= limited_prime;
+            fanout_start <= limited_start;
+            fanout_prime <= limited_prime;
         end
     end
 
     always @(posedge clk) begin
-        signed_round     <= limited_round;
-        signed_x0_now    <= limited_x0_now;
-        signed_x0_before <= limited_x0_before;
-        signed_real      <= limited_negate ? 14'd0 - limited_real : limited_real;
-        signed_imag      <= limited_negate ? 14'd0 - limited_imag : limited_imag;
+        fanout_round     <= limited_round;
+        fanout_x0_now    <= limited_x0_now;
+        fanout_x0_before <= limited_x0_before;
+        fanout_real      <= limited_real;
+        fanout_imag      <= limited_imag;
     end
 
     // ------------------------------------------------------------------------
@@ -207,19 +176,19 @@ module cse_equalizer (
             lane_prime <= 4'd0;
             scan_start <= 1'b0;
         end else begin
-            lane_start <= signed_start;
-            lane_prime <= {4{signed_prime}};
-            scan_start <= signed_start;
+            lane_start <= fanout_start;
+            lane_prime <= {4{fanout_prime}};
+            scan_start <= fanout_start;
         end
     end
 
     always @(posedge clk) begin
-        lane_real      <= {4{signed_real}};
-        lane_imag      <= {4{signed_imag}};
-        lane_group     <= {4{signed_round[1:0]}};
-        lane_x0_now    <= {4{signed_x0_now}};
-        lane_x0_before <= {4{signed_x0_before}};
-        scan_round     <= signed_round;
+        lane_real      <= {4{fanout_real}};
+        lane_imag      <= {4{fanout_imag}};
+        lane_group     <= {4{fanout_round[1:0]}};
+        lane_x0_now    <= {4{fanout_x0_now}};
+        lane_x0_before <= {4{fanout_x0_before}};
+        scan_round     <= fanout_round;
     end
 
 endmodule

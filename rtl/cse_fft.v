@@ -27,7 +27,7 @@ module cse_fft (
     output     [31:0] write_data0,
     output     [31:0] write_data1,
 
-    // Products Y_sss(k) conj(Y_pss(k)) of the search
+    // Products Y_sss(k) conj(h(k)) of the search
     output            tone_valid,
     output            tone_start,
     output     [3:0]  tone_round,
@@ -195,6 +195,7 @@ module cse_fft (
     wire [6:0] tone_bin = tone + 7'd65;
 
     reg       issue_butterfly;
+    reg       issue_final;
     reg       issue_tone;
     reg       issue_start;
     reg [3:0] issue_round;
@@ -210,12 +211,14 @@ module cse_fft (
             read            <= 1'b0;
             read_pair       <= 1'b0;
             issue_butterfly <= 1'b0;
+            issue_final     <= 1'b0;
             issue_tone      <= 1'b0;
             issue_prime     <= 1'b0;
         end else begin
             read            <= transform_issue | tone_issue;
             read_pair       <= searching | stage[0];
             issue_butterfly <= transform_issue;
+            issue_final     <= transform_issue & (stage == 3'd6) & ~symbol;
             issue_tone      <= tone_issue;
             issue_prime     <= (busy & priming) | (round_end & ~tail);
         end
@@ -246,6 +249,7 @@ module cse_fft (
     // Cycle 6: butterfly results on the write port
 
     reg [4:0]  butterfly_tag;
+    reg [4:0]  final_tag;
     reg [4:0]  tone_tag;
     reg [4:0]  prime_tag;
     reg [4:0]  start_tag;
@@ -259,10 +263,12 @@ module cse_fft (
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             butterfly_tag <= 5'd0;
+            final_tag     <= 5'd0;
             tone_tag      <= 5'd0;
             prime_tag     <= 5'd0;
         end else begin
             butterfly_tag <= {butterfly_tag[3:0], issue_butterfly};
+            final_tag     <= {final_tag[3:0], issue_final};
             tone_tag      <= {tone_tag[3:0], issue_tone};
             prime_tag     <= {prime_tag[3:0], issue_prime};
         end
@@ -294,20 +300,8 @@ module cse_fft (
         .twiddle_imag (twiddle_imag)
     );
 
-    // A PSS tone beyond 12 bits, some 18 dB over the level that the AGC
-    // aims at, is limited before it stands in for the twiddle.
-    function [11:0] limit;
-        input [15:0] value;
-        begin
-            if (value[15] & ~(&value[14:11])) begin
-                limit = 12'h800;
-            end else if (~value[15] & (|value[14:11])) begin
-                limit = 12'h7ff;
-            end else begin
-                limit = value[11:0];
-            end
-        end
-    endfunction
+    wire [11:0] estimate_real;
+    wire [11:0] estimate_imag;
 
     reg signed [15:0] top_real;
     reg signed [15:0] top_imag;
@@ -316,14 +310,14 @@ module cse_fft (
     reg signed [11:0] factor_real;
     reg signed [11:0] factor_imag;
 
-    // In a search the PSS tone takes the twiddle's place
+    // In a search the channel estimate takes the twiddle's place
     always @(posedge clk) begin
         top_real    <= read_data0[15:0];
         top_imag    <= read_data0[31:16];
         bottom_real <= read_data1[15:0];
         bottom_imag <= read_data1[31:16];
-        factor_real <= tone_tag[1] ? limit(read_data0[15:0]) : twiddle_real;
-        factor_imag <= tone_tag[1] ? limit(read_data0[31:16]) : twiddle_imag;
+        factor_real <= tone_tag[1] ? estimate_real : twiddle_real;
+        factor_imag <= tone_tag[1] ? estimate_imag : twiddle_imag;
     end
 
     // ------------------------------------------------------------------------
@@ -346,9 +340,9 @@ module cse_fft (
         top_imag_product <= top_imag;
     end
 
-    // With a twiddle (re, im) = (rr - ii, ri + ir), with the conjugate of a
-    // PSS tone (rr + ii, ir - ri). Bits 5:0 of the sums serve neither the
-    // butterfly nor the equalizer.
+    // With a twiddle (re, im) = (rr - ii, ri + ir), with the conjugate of
+    // the estimate (rr + ii, ir - ri). Bits 5:0 of the sums serve neither
+    // the butterfly nor the equalizer.
     /* verilator lint_off UNUSEDSIGNAL */
     reg signed [28:0] sum_real;
     reg signed [28:0] sum_imag;
@@ -413,13 +407,17 @@ module cse_fft (
     reg [15:0] lower_real_out;
     reg [15:0] lower_imag_out;
 
+    reg estimate_write;
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            write      <= 1'b0;
-            write_pair <= 1'b0;
+            write          <= 1'b0;
+            write_pair     <= 1'b0;
+            estimate_write <= 1'b0;
         end else begin
-            write      <= butterfly_tag[4];
-            write_pair <= pair_tag[4];
+            write          <= butterfly_tag[4];
+            write_pair     <= pair_tag[4];
+            estimate_write <= butterfly_tag[4] & final_tag[4];
         end
     end
 
@@ -434,5 +432,36 @@ module cse_fft (
 
     assign write_data0 = {upper_imag_out, upper_real_out};
     assign write_data1 = {lower_imag_out, lower_real_out};
+
+    // ------------------------------------------------------------------------
+    // Channel estimate
+    // ------------------------------------------------------------------------
+
+    // The search reads the block of its tone from the address of the SSS
+    // point, two cycles ahead of the operands.
+    wire estimate_solving;
+
+    cse_estimate u_estimate (
+        .clk           (clk),
+        .rst_n         (rst_n),
+        .tone_write    (estimate_write),
+        .tone_index    (write_point0[5:0]),
+        .upper_real    (upper_real_out),
+        .upper_imag    (upper_imag_out),
+        .lower_real    (lower_real_out),
+        .lower_imag    (lower_imag_out),
+        .select_nid2   (search_nid2),
+        .select_block  (read_point1[6:4]),
+        .estimate_real (estimate_real),
+        .estimate_imag (estimate_imag),
+        .solving       (estimate_solving)
+    );
+
+    // The separation ends during the SSS transform, long before a search
+    always @(posedge clk) begin
+        if (rst_n) begin
+            a_estimate_ready: assert (~(tone_tag[1] & estimate_solving));
+        end
+    end
 
 endmodule
