@@ -9,6 +9,8 @@
 # north margins. Its width was frozen with the RTL as the partitions' column
 # and a strip of 510.32 um for the top's own logic, and a netlist that needs
 # more than the utilization below of that strip fails at the floorplan. The
+# channel estimate of the equalizer took the top from 56% to 67.5% of the
+# strip, which routed without a short gcell edge at 77.8% after repair. The
 # partitions' height of 150 rows gives the die an aspect near 1.2, and every
 # margin is 30.24 um. The core reaches to 16 sites (7.68 um)
 # of the west edge, so that the DFE port buffers have rows between the pins
@@ -27,7 +29,7 @@ set margin_rows         8
 set margin_sites        63
 set die_height          [expr {4 * $partition_height + (3 * $channel_rows + 2 * $margin_rows) * $row_height}]
 set die_width           2936.64
-set utilization         0.60
+set utilization         0.70
 set core_margin         [list 16 $margin_rows $margin_sites $margin_rows]
 set partition_master    cse_channel
 set partition_x         [expr {$margin_sites * $site_width}]
