@@ -817,23 +817,78 @@ Via1-4     15.4 per via
 The slow corner times wires, estimated and extracted, with 12% more
 capacitance than nominal and the fast corner with 12% less, as sign-off does.
 
+Coupling to neighbouring wires spreads the extracted capacitance of one
+layer 2:1, which no per-layer value follows. The last estimate of the
+global-route stage, the stage's timing and the report therefore take a
+ground value and a coupling value for each layer, the coupling weighted by
+the global route's track usage in the gcells that a net crosses. The values
+below were fitted in the same way on the routed layouts of both levels and
+are generated into the flow with their generator. Repair at global route
+still uses the per-layer table, because a net's estimate read back from a
+file makes repair treat it as extracted.
+
+=========  ==================  =====================
+Layer      Ground (fF/µm)      Coupling at full
+                               usage (fF/µm)
+=========  ==================  =====================
+Metal2     0.184               0.046
+Metal3     0.107               0.115
+Metal4     0.122               0.054
+Metal5     0.140               0.003
+=========  ==================  =====================
+
+The router keeps other wires further from clock wires than from signal
+wires. Clock nets therefore extract at about 0.8 of the layers' values on
+every layer at both levels, while their global-route lengths agree with the
+detailed routes within 6%. The estimator takes one value per layer for all
+nets, so on global routes the flow derates the clock tree's cells and wires
+by the ratio of extracted to estimated clock arrival at the registers,
+fitted for each level, on top of the 5% variation derates, and placement
+prices clock wires at the fitted capacitance ratio. A second generator
+writes these values into their own table.
+
+=====================================  ==========
+Clock value                            Fitted
+=====================================  ==========
+Arrival ratio, partition               0.928
+Arrival ratio, top                     0.931
+Wire capacitance ratio, placement      0.800
+=====================================  ==========
+
 Each stage repairs setup to a margin. A stage's margin is meant to cover the
 largest amount by which an endpoint's slack at that stage exceeded its slack
 at sign-off, over the endpoints of both levels that are within 0.5 ns of
 failing at sign-off. With such a margin no endpoint that passes the stage
 fails at sign-off, as long as the design is not more than 0.5 ns tighter
-than the one measured. The margins below are the largest excess of the
-earlier runs, rounded up. In the last run the top's report output registers
-still exceeded the first three, so those stay open.
+than the one measured. The margins below are the largest excess of the runs
+up to margins_2, rounded up. On margins_2 the top's ``rpt_tdata[12]``
+exceeded the first three, because the global routes priced the clock tree
+late and moved both the reference register of its input budget and its
+capture edge. With the tree priced apart every stage's largest excess stays
+under its margin, as the table shows for the runs named.
 
-=================  ========  ====================
-Stage              Margin    Largest excess
-=================  ========  ====================
-Placement          0.37 ns   0.451 ns
-Clock tree         0.17 ns   0.342 ns
-Global route       0.17 ns   0.191 ns
-Detailed route     0.01 ns   -0.004 ns
-=================  ========  ====================
+=================  ========  ==========  ==========
+Stage              Margin    margins_2   clock_4
+=================  ========  ==========  ==========
+Placement          0.37 ns   0.451 ns    0.163 ns
+Clock tree         0.17 ns   0.342 ns    0.073 ns
+Global route       0.17 ns   0.191 ns    0.032 ns
+Detailed route     0.01 ns   -0.004 ns   -0.002 ns
+=================  ========  ==========  ==========
+
+The hand-off timing model of the top and flat timing of both netlists differ
+in two ways that can only lower the model's slack. The model's port budgets
+count from a clock outside the block that shares no clock path with it, so it
+loses the reconvergence credit that flat timing gives on the path that a port
+register shares with the reference register: at most 10% of that path under
+the 5% early and late derates, or 0.22 ns of the 2.22 ns mean clock arrival
+at the slow corner. The top's timing also derates the partitions' arcs a
+second time although their views already carry the 5%, which costs another
+5% of a partition clock-to-output arc of up to 2.8 ns, or 0.14 ns. Only
+interpolation of the model's tables can raise its slack, by 11 ps at most in
+the runs of the hand-off record. Each port's setup and hold slack in the
+model must therefore lie between 0.36 ns below and 0.02 ns above the flat
+slack at every corner.
 
 The correlation bars are given in Section 12, and the measured correlation in
 the README.
