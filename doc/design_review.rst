@@ -131,9 +131,9 @@ ID   Severity  Failing case                              Fix or reason for none 
 W1   medium    The equalizer Z(k) = Y_sss(k)             Fixed. The estimate of each N_ID_2 is     reference model tests of the
                conj(Y_pss(k)) d_pss(k) took its channel  formed over blocks of 16 tones, the       estimate and of sites of three
                estimate from a PSS symbol that holds     three N_ID_2 separated by the inverse     sectors on one and two paths.
-               every co-sited sector. Without noise,     Gram matrix of each block, while the PSS  Top bench runs test=cosited,
-               three equal sectors at one timing were    and SSS transforms run (Ocalyn-CSE        test=site_flat and
-               told apart by a ratio of winner to        Design Specification, Section 3.3).       test=site_paths.
+               every co-sited sector. Without noise,     Gram matrix of each block, while the PSS  Top bench run test=cosited,
+               three equal sectors at one timing were    and SSS transforms run (Ocalyn-CSE        with the cases cosited,
+               told apart by a ratio of winner to        Design Specification, Section 3.3).       site_flat and site_paths.
                runner-up of 1.31 at best and 1.15        sss_cycles stays at 2,539. Over 200
                typically. With sectors at 0, -3 and -6   model sites the weakest sector's phase
                dB the two weaker got a wrong PCI (ratio  margin (5th percentile) rose from 0.24
@@ -147,8 +147,8 @@ W1   medium    The equalizer Z(k) = Y_sss(k)             Fixed. The estimate of 
                                                          own peak lies 5 or more samples after
                                                          its candidate's is now lost.
 W2   low       With THRESH at 0x0100 a cell 12 dB above  Usage rule. THRESH is kept at 0x0200 or   reference model. The bench
-               the noise is also detected 128 samples    above, where no such detection appears    cases use 0x0200 to 0x0400.
-               before its peak, where the cyclic prefix  (Ocalyn-CSE Design Specification,
+               the noise is also detected 128 samples    above, where no such detection appears    cases use 0x0200 to 0x0400,
+               before its peak, where the cyclic prefix  (Ocalyn-CSE Design Specification,         but for the site cases (W5).
                of the PSS symbol matches the last taps   Section 2.3). The reset value is 0x0400.
                of the replica.
 W3   low       The magnitude max + min/2 can be 11.8%    Accepted. The reference model makes the   partition bench, every case,
@@ -175,6 +175,13 @@ W4   medium    A candidate lists every N_ID_2 detected   Open. The estimate is t
                                                          moved 2 samples later reach 6 samples,
                                                          but got 20 of 300 co-sited sectors at 5
                                                          kHz residual wrong.
+W5   medium    A sector 6 dB below the strongest of its  Open. Lowering THRESH below 0x0200 would  reference model. The site
+               site holds about a seventh of the         break the usage rule of W2, and below     cases of the top bench run at
+               window's energy. Its M^2/E is about 400   about 0x0110 noise and the stronger       THRESH 0x0140, below the
+               on one path and 218 to 397 on two, below  sectors' data symbols give false          floor, so that every sector is
+               the THRESH floor of 0x0200 (512), so the  reports. The partition would need a       reported.
+               partition never reports it at the usage   threshold that follows the site's
+               rule of W2.                               strongest sector.
 ===  ========  ========================================  ========================================  ==============================
 
 4 Review of the Built Design
@@ -223,4 +230,42 @@ B6   low       Flat timing in shift mode missed by       The partition keeps 4 n
                each level met the 6 ns bound alone, but  with the scan controls free, so the       sign-off recovery slack in
                the top's route and the partition's       reset bypass of shift is built to that    shift at both levels.
                reset tree added to 5.7 ns plus wire.     share (at first it stayed at 5.07 ns).
+===  ========  ========================================  ========================================  ==============================
+
+5 Review of the Equalizer Change
+================================
+
+The channel estimate that fixed W1 changes the top's architecture, so it was
+reviewed in the same way, from the requirements, the plan, the
+specifications and the RTL. A monitor that marked each of the 24 block
+values final only once both parts were solved saw no stale read in ten bench
+runs (one, two and three N_ID_2, two bins, back-to-back candidates, resets).
+The last value is written at least 348 cycles before the first search reads
+it. The sums, weights and products were recomputed at the largest input and
+fit their widths. The findings are listed below.
+
+===  ========  ========================================  ========================================  ==============================
+ID   Severity  Failing case                              Fix or status                             Covered by
+===  ========  ========================================  ========================================  ==============================
+V1   high      The RTL of the estimate alone fails the   The RTL, the model, the cases and the     top bench, every run
+               top bench, since the expected metrics     bench land together.
+               of the cases still follow the old
+               equalizer.
+V2   medium    The README and Sections 1 and 7 of the    The documents follow the layout of the    README, Ocalyn-CSE Design
+               specification describe the design         estimate.                                 Specification, Sections 1
+               before the estimate (frozen RTL, W1                                                 and 7
+               accepted, a strip at 56% utilization).
+V3   low       The assertion that no search reads an     Open. A search would have to start        none beyond the monitor runs
+               estimate while it is solved samples the   about 5 cycles early to read a stale      above
+               solving flag, which falls 4 cycles        value, against the 348 cycles of margin
+               before the last value of block 7 is       measured.
+               stored, one cycle after the read.
+V4   low       No run reset the top while the estimate   Fixed in the bench. rst_n now falls with  top bench, run test=resets
+               was solved. In test=resets every rst_n    clk stopped 20 cycles into an SSS
+               came with the estimate idle.              transform, while the separation pass
+                                                         runs, and the candidate replayed after
+                                                         it must give its three results again.
+V5   low       The search still reads Y_pss(k) on every  Open, as a cost in power only. The        Ocalyn-CSE Design
+               tone, though nothing uses it: 1,552       specification says so (Section 3.2).      Specification, Section 3.2
+               macro reads of no use in each search.
 ===  ========  ========================================  ========================================  ==============================

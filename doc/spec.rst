@@ -144,6 +144,13 @@ detects a cell 12 dB above the noise also 128 samples before its peak, where
 the cyclic prefix of the PSS symbol matches the last taps of the replica. No
 such detection appears at 0x0200 and above. The reset value is 0x0400.
 
+At that floor a sector 6 dB below the strongest of its site is not detected.
+It holds about a seventh of the window's energy, and its M^2/E is about 400
+on one path and 218 to 397 on a second path 4 samples late at -3 dB, below
+512. Below about 0x0110 noise and the data symbols of the stronger sectors
+give false detections. The top bench's co-sited site cases therefore run at
+0x0140.
+
 The magnitude approximation is up to 11.8% above the true magnitude. Midway
 between two bin centres the true magnitudes of the two bins differ by less
 than that, so a cell at +12 kHz can be reported in the +5 kHz bin rather than
@@ -232,7 +239,10 @@ A point of the tone memory is addressed by a symbol bit (PSS or SSS) and a
 addresses that differ in one bit only therefore lie in opposite banks, which
 covers the two points of every butterfly, the two samples of each fetched
 word and the pair Y_pss(k), Y_sss(k) that the search reads together. No
-single-port macro is then asked for two accesses in one cycle.
+single-port macro is then asked for two accesses in one cycle. The search
+uses only Y_sss(k) since the channel estimate of Section 3.3 took the place
+of Y_pss(k), but it still reads both points, 1,552 reads of no use in each
+search.
 
 A butterfly reads its two points from one bank pair and writes its results
 at the same addresses in the other pair. A stage of 64 butterflies waits 6

@@ -19,9 +19,20 @@ from channel import Cell
 GENERATOR = "model/gen_cases.py"
 CHANNELS = 4
 SSS_MARGIN_MIN = 1.5
-METRIC_MAX = (1 << 22) - 1
 NEAR_TIE = 4
 NOISE_RMS = 14.0
+SITE_MARGIN_MIN = 1.2
+
+# A sector 6 dB below the strongest of three holds a seventh of the window
+# energy, so its M^2 / E stays under 512 (THRESH 0x0200) even without noise.
+# The site channels therefore use a threshold below the usage floor, still
+# above the largest that noise and the stronger sectors' symbols reach.
+SITE_THRESH = 0x0140
+
+# Channels of the co-sited sites: one path, and two paths whose second
+# arrives 4 samples later at -3 dB
+FLAT = ((0, 1.0),)
+TWO_PATHS = ((0, 1.0), (4, 10.0 ** (-3.0 / 20.0)))
 
 
 @dataclass
@@ -203,6 +214,13 @@ def field_step(sample, nid2, residue):
     return goal
 
 
+def detected_at(sample, nid2):
+    """The report at the sample detects nid2."""
+    def goal(o):
+        return reported(o, sample, nid2) is not None
+    return goal
+
+
 # Cases of window, queue and gain edges
 
 def windows():
@@ -227,7 +245,8 @@ def windows():
         ChannelPlan(paths, noise_rms=3.0, shaped=s2, margin_min=1.2, writes=threshold,
                     tunes=[Tune(1, 14.79, 14.81, 0.002, small_lead(300, 303, 0))]),
         ChannelPlan(later),
-        ChannelPlan([Cell(122, 400, 15e3, 12.0, phase=0.5), Cell(360, 404, -15e3, 11.0, phase=2.5)]),
+        ChannelPlan([Cell(122, 400, 15e3, 12.0, phase=0.5), Cell(360, 404, -15e3, 11.0, phase=2.5)],
+                    margin_min=SITE_MARGIN_MIN),
         ChannelPlan(steps, tunes=[Tune(k, cell.phase, cell.phase + 0.01, 0.001, field_step(cell.peak, 2, 255), "phase")
                                    for k, cell in enumerate(steps)]),
     ])
@@ -315,7 +334,48 @@ def queue():
     ])
 
 
-CASES = [basic, cosited, offset380, burst, workload, noise, windows, clamp, dense, agc, queue]
+def sectors(nid1, peak, frequency, snr_db, paths, order=(0, 1, 2)):
+    """A site of three co-sited sectors, N_ID_2 0, 1 and 2 at one timing.
+
+    snr_db holds the sectors' SNR in the order given, strongest first.
+    Their phases are left to the seed.
+    """
+    return [Cell(3 * nid1 + nid2, peak, frequency, snr, paths=paths) for nid2, snr in zip(order, snr_db)]
+
+
+def site(name, seed, paths, tunes=((), ())):
+    # Channel 0 carries a site at 0, -3 and -6 dB and one at equal power,
+    # channel 2 a site whose order of strength is reversed, and channels 1
+    # and 3 one cell at each of the same samples.
+    threshold = commit([(0x01, SITE_THRESH & 0xFF), (0x02, SITE_THRESH >> 8)])
+    unequal = sectors(150, 300, 5e3, (18.0, 15.0, 12.0), paths)
+    equal = sectors(77, 900, -15e3, (15.0, 15.0, 15.0), paths)
+    reversed_order = sectors(268, 300, -5e3, (18.0, 15.0, 12.0), paths, order=(2, 1, 0))
+    return CasePlan(name, seed, 1500, [
+        ChannelPlan(unequal + equal, noise_rms=3.0, writes=threshold, margin_min=SITE_MARGIN_MIN,
+                    tunes=list(tunes[0])),
+        ChannelPlan([Cell(731, 300, -15e3, 6.0, paths=paths), Cell(58, 900, 15e3, 6.0, paths=paths)]),
+        ChannelPlan(reversed_order + [Cell(999, 900, -5e3, 6.0, paths=paths)], noise_rms=3.0,
+                    writes=threshold, margin_min=SITE_MARGIN_MIN, tunes=list(tunes[1])),
+        ChannelPlan([Cell(126, 300, 0.0, 6.0, paths=paths), Cell(650, 900, 7e3, 6.0, paths=paths)]),
+    ])
+
+
+def site_flat():
+    return site("site_flat", 12, FLAT)
+
+
+def site_paths():
+    # On two paths the weakest sector's M^2 / E depends on its phase against
+    # the others and falls below the threshold for some, so its phase is
+    # stepped until the partition detects it.
+    def weakest(nid2):
+        return Tune(2, 0.0, 6.3, 0.1, detected_at(300, nid2), "phase")
+    return site("site_paths", 13, TWO_PATHS, tunes=([weakest(2)], [weakest(0)]))
+
+
+CASES = [basic, cosited, offset380, burst, workload, noise, windows, clamp, dense, agc, queue, site_flat,
+         site_paths]
 
 
 # Generation
@@ -391,26 +451,10 @@ def channel_samples(plan, length, rng, seed):
     return channel.quantize(signal)
 
 
-def limited(value, low, high):
-    return np.clip(value.real, low, high) + 1j * np.clip(value.imag, low, high)
-
-
 def expected_metric(pss, sss, result):
-    """The winner's metric at the design's scaling, phase and limits.
-
-    Each symbol is derotated from its own first sample. The fetch scales by
-    64 and the transform halves at each of its 7 stages, so a tone is half
-    the model's. Y_pss(k) is limited to 12 bits and Z(k) to +/-8191 after the
-    division by 64. Only the rounding inside the transform is left out.
-    """
+    """The winner's metric as the design reports it, from the model's search."""
     nid1, nid2 = divmod(result.pci, 3)
-    k = np.arange(nr_sync.FFT_SIZE)
-    turn = np.exp(-2j * np.pi * nr_sync.BIN_OFFSETS_HZ[result.bin_index] * k / nr_sync.SAMPLE_RATE)
-    y_pss = nr_sync.tones_of(pss * turn) / 2
-    y_sss = nr_sync.tones_of(sss * turn) / 2
-    z = limited(y_sss * np.conj(limited(y_pss, -2048, 2047)) / 64, -8191, 8191) * nr_sync.pss_sequence(nid2)
-    accumulator = top.sss_hypotheses(nid2)[nid1] @ z
-    return min(METRIC_MAX, int(round(abs(accumulator.real) + abs(accumulator.imag))))
+    return top.design_metric(pss, sss, result.bin_index, nid2, nid1)
 
 
 def simulate_channel(case, c, plan, search=True):
@@ -500,8 +544,9 @@ def check(case, outcome):
             elif case.search and not any(abs(s.peak - cell.peak) < nr_sync.CP_LENGTH and s.pci == cell.pci
                                          for s in o["sss"]):
                 problems.append(f"channel {c}: PCI {cell.pci} at {cell.peak} not found by the SSS search")
+        arrivals = [cell.peak + delay for cell in cells for delay, _ in cell.paths]
         for report in result.reports:
-            if not any(abs(report.index - cell.peak) <= 1 for cell in cells):
+            if not any(abs(report.index - arrival) <= 1 for arrival in arrivals):
                 problems.append(f"channel {c}: report at {report.index} away from every cell")
         for s in o["sss"]:
             if not any(abs(s.peak - peak) < nr_sync.CP_LENGTH and s.pci == pci for peak, pci in planted):

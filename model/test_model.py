@@ -284,6 +284,100 @@ def test_sss_search_at_each_bin():
             assert result.margin > 2.0
 
 
+def test_estimate_weights():
+    blocks = top.estimate_blocks()
+    assert [int(np.sum(blocks == b)) for b in range(top.ESTIMATE_BLOCKS)] == [16, 16, 16, 16, 15, 16, 16, 16]
+    weights = top.estimate_weights()
+    assert weights.min() >= -128 and weights.max() <= 127
+    for b in range(top.ESTIMATE_BLOCKS):
+        d = top.pss_matrix()[:, blocks == b]
+        unit = weights[b] @ (d @ d.T) / (top.WEIGHT_ONE * top.ESTIMATE_BLOCK)
+        assert np.max(np.abs(unit - np.eye(3))) < 0.03, f"block {b}"
+
+
+def test_estimate_separates_sectors():
+    # Three sectors, each with its own channel that is flat over each block
+    rng = np.random.default_rng(11)
+    blocks = top.estimate_blocks()
+    for trial in range(20):
+        gains = 400 * (rng.standard_normal((3, top.ESTIMATE_BLOCKS)) + 1j * rng.standard_normal((3, top.ESTIMATE_BLOCKS)))
+        tones = sum(gains[nid2, blocks] * nr_sync.pss_sequence(nid2) for nid2 in range(3))
+        estimate = top.channel_estimate(tones)
+        for nid2 in range(3):
+            error = estimate[nid2] - gains[nid2, blocks]
+            bound = 2 + np.sum(np.abs(gains[:, blocks]), axis=0) / 128
+            assert np.all(np.abs(error.real) <= bound) and np.all(np.abs(error.imag) <= bound), (trial, nid2)
+
+
+def test_estimate_limits():
+    # One N_ID_2 near the limit of 12 bits, then far beyond it
+    tones = np.full(nr_sync.TONES, 1900.0 - 1900.0j) * nr_sync.pss_sequence(1)
+    estimate = top.channel_estimate(tones)
+    assert np.all(np.abs(estimate[1] - (1900 - 1900j)) < 40)
+    assert np.all(np.abs(estimate[0]) < 40) and np.all(np.abs(estimate[2]) < 40)
+    estimate = top.channel_estimate(30 * tones)
+    assert np.all(np.abs(estimate.real) <= top.FACTOR_LIMIT + 1) and np.all(np.abs(estimate.imag) <= top.FACTOR_LIMIT + 1)
+    z = top.equalized(tones, 32767 * np.ones(nr_sync.TONES), 1)
+    assert np.all(np.abs(z.real) == top.PRODUCT_LIMIT) and np.all(np.abs(z.imag) == top.PRODUCT_LIMIT)
+
+
+TWO_PATH = ((0, 1.0), (4, 0.7071))
+
+
+def site_results(levels, paths, seed, frequency=5e3, bin_index=2, delays=(0, 0, 0)):
+    """Every sector of a co-sited site, noise as in the cosited case, searched on its candidate."""
+    rng = np.random.default_rng(seed)
+    nid1 = int(rng.integers(0, 336))
+    cells = [channel.Cell(3 * nid1 + nid2, 300, frequency, 18.0 + level,
+                          paths=tuple((delay + extra, gain) for delay, gain in paths))
+             for nid2, (level, extra) in enumerate(zip(levels, delays))]
+    real, imag = channel.quantize(channel.received(900, cells, 3.0, rng))
+    candidate = partition.Candidate(300, 0b111, (bin_index,) * 3, formed=0)
+    pss, sss = partition.symbol_windows(real, imag, candidate, 274)
+    return cells, top.candidate_results(candidate, pss, sss)
+
+
+def test_cosited_sites():
+    for paths in (((0, 1.0),), TWO_PATH):
+        for levels in ((0, -3, -6), (0, 0, 0)):
+            for seed in range(6):
+                cells, results = site_results(levels, paths, seed)
+                assert [r.pci for r in results] == [cell.pci for cell in cells], (paths, levels, seed)
+
+
+def test_cosited_sites_with_timing_spread():
+    # Sectors reaching the scanner 0, 1 and 2 samples after the window start
+    for paths in (((0, 1.0),), TWO_PATH):
+        for seed in range(6):
+            cells, results = site_results((0, 0, 0), paths, 100 + seed, delays=(0, 1, 2))
+            assert [r.pci for r in results] == [cell.pci for cell in cells], (paths, seed)
+
+
+def test_search_at_wrong_bin():
+    # A cell at +12 kHz reported in the +5 kHz bin, and one at +6.5 kHz in
+    # the +15 kHz bin, the largest residual that the bin choice leaves
+    rng = np.random.default_rng(12)
+    for frequency, bin_index in ((12e3, 2), (6.5e3, 3)):
+        for pci in (5, 301, 700, 1006):
+            cell = channel.Cell(pci, 300, frequency, 6.0)
+            real, imag = channel.quantize(channel.received(900, [cell], 14.0, rng))
+            candidate = partition.Candidate(300, 1 << cell.nid2, (bin_index,) * 3, formed=0)
+            pss, sss = partition.symbol_windows(real, imag, candidate, 274)
+            result, = top.candidate_results(candidate, pss, sss)
+            assert result.pci == pci and result.margin > 1.5, (frequency, pci, result.margin)
+
+
+def test_design_metric():
+    rng = np.random.default_rng(13)
+    cell = channel.Cell(412, 300, 20e3, 6.0)
+    real, imag = channel.quantize(channel.received(900, [cell], 14.0, rng))
+    candidate = partition.Candidate(300, 1 << cell.nid2, (3, 3, 3), formed=0)
+    pss, sss = partition.symbol_windows(real, imag, candidate, 274)
+    result, = top.candidate_results(candidate, pss, sss)
+    assert result.metric == top.design_metric(pss, sss, 3, cell.nid2, cell.nid1)
+    assert 50000 < result.metric < top.METRIC_MAX
+
+
 def test_schedule_round_robin():
     candidates = [[partition.Candidate(100, 1, (0, 0, 0), 0, copied=300)] for _ in range(4)]
     timing = top.schedule(candidates)

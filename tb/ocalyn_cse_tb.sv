@@ -14,6 +14,10 @@ module ocalyn_cse_tb;
     localparam int LATENCY_MAX  = 52;
     localparam int COPY_CYCLES  = 512;
     localparam int SEARCH_CYCLES = 1564;
+    localparam int NID2_CYCLES  = 1555;
+    localparam int LAST_ROUND   = 127 + 28;
+    localparam int TRANSFORM    = 490;
+    localparam int SEARCH       = 1553;
     localparam int READY_HIGH   = 0;
     localparam int READY_RANDOM = 1;
     localparam int READY_LONG   = 2;
@@ -43,6 +47,7 @@ module ocalyn_cse_tb;
     logic [7:0]  core_model [5][8];
 
     bit          clk_paused = 1'b0;
+    longint      clk_rises  = 0;
 
     // In the resets run clk starts only after the power-up reset has ended,
     // so that the reset alone, without clock edges, must clear the core.
@@ -64,6 +69,7 @@ module ocalyn_cse_tb;
     end
 
     always @(negedge clk) cycle <= cycle + 1;
+    always @(posedge clk) clk_rises <= clk_rises + 1;
 
     task automatic fail(input string message);
         errors++;
@@ -244,6 +250,7 @@ module ocalyn_cse_tb;
     int          sss_mode     [4] = '{default: EXPECT_NONE};
     int          sss_pointer  [4] = '{default: 0};
     int          sss_beats    [4] = '{default: 0};
+    bit          sss_seen     [4][int];
     int          sss_dropped  = 0;
     int          drop_flags   = 0;
     int          late_beats   = 0;
@@ -418,12 +425,20 @@ module ocalyn_cse_tb;
 
     // The case gives the winner's metric at the scaling, phase and limits
     // of the design, without the transform's own rounding, which has stayed
-    // within 0.5%. A metric more than 2% away is not the winner's.
+    // within 0.52%. A metric more than 2% away is not the winner's.
+    real metric_worst = 0.0;
+
     task automatic check_metric(input int channel, input int line, input logic [63:0] beat);
-        int expected;
-        int slack;
-        expected = u_case.metric[channel][line];
-        slack    = expected / 50 + 16;
+        int  expected;
+        int  slack;
+        real deviation;
+        expected  = u_case.metric[channel][line];
+        slack     = expected / 50 + 16;
+        deviation = 100.0 * (real'(beat[21:0]) - real'(expected)) / (expected > 0 ? real'(expected) : 1.0);
+        if (deviation < 0.0)
+            deviation = -deviation;
+        if (deviation > metric_worst)
+            metric_worst = deviation;
         if (int'(beat[21:0]) > expected + slack || int'(beat[21:0]) < expected - slack)
             fail($sformatf("SSS beat %h on channel %0d: metric %0d, expected %0d within %0d", beat, channel,
                            beat[21:0], expected, slack));
@@ -489,6 +504,7 @@ module ocalyn_cse_tb;
                         return;
                 end
                 check_metric(channel, found, beat);
+                sss_seen[channel][found] = 1'b1;
                 sss_dropped += found - sss_pointer[channel];
                 sss_pointer[channel] = found + 1;
             end
@@ -724,6 +740,7 @@ module ocalyn_cse_tb;
             pss_lost[c]     = 0;
             sss_pointer[c]  = 0;
             sss_beats[c]    = 0;
+            sss_seen[c].delete();
             gain_updates[c] = 0;
             gain_previous[c] = core_model[c + 1][7][5:0];
             gain_expected[c] = core_model[c + 1][7][5:0];
@@ -734,6 +751,7 @@ module ocalyn_cse_tb;
         late_beats       = 0;
         worst_latency    = 0;
         worst_offer      = 0;
+        metric_worst     = 0.0;
         last_sss_cycle   = -1;
         last_sss_channel = -1;
         last_sss_peak    = -1;
@@ -821,6 +839,7 @@ module ocalyn_cse_tb;
                      pss_beats[c], pss_lost[c], sss_beats[c], gain_updates[c]);
         $display("%s: worst PSS latency %0d cycles, first offered within %0d, %0d late notices, %0d SSS drops",
                  what, worst_latency, worst_offer, late_beats, sss_dropped);
+        $display("%s: SSS metrics within %0.2f%% of the case", what, metric_worst);
         quiet_checkers();
     endtask
 
@@ -1002,6 +1021,45 @@ module ocalyn_cse_tb;
         $display("FIGURE sss_cycles %0d", sss_interval_worst);
         if (idle_starts > 0)
             $display("FIGURE sss_idle_latency_cycles %0d", idle_latency_worst);
+    endtask
+
+    // Every sector of each co-sited candidate reported with its own PCI
+    task automatic check_sites(input string what, input int least);
+        int    peak;
+        int    found;
+        int    sectors;
+        int    sites;
+        string names;
+        sites = 0;
+        for (int c = 0; c < 4; c++)
+            for (int k = 0; k < u_case.cand_count[c]; k++) begin
+                peak    = u_case.cand[c][k][32:9];
+                sectors = 0;
+                names   = "";
+                for (int nid2 = 0; nid2 < 3; nid2++) begin
+                    if (u_case.cand[c][k][6 + nid2] !== 1'b1)
+                        continue;
+                    sectors++;
+                    found = -1;
+                    for (int j = 0; j < u_case.sss_count[c]; j++)
+                        if (int'(u_case.sss[c][j][35:12]) == peak && int'(u_case.sss[c][j][11:2]) % 3 == nid2)
+                            found = j;
+                    if (found < 0)
+                        fail($sformatf("%s: the case gives no result for N_ID_2 %0d of the candidate at %0d on channel %0d",
+                                       what, nid2, peak, c));
+                    else if (!sss_seen[c].exists(found))
+                        fail($sformatf("%s: PCI %0d of the site at sample %0d on channel %0d never reported", what,
+                                       u_case.sss[c][found][11:2], peak, c));
+                    else
+                        names = {names, $sformatf(" %0d", u_case.sss[c][found][11:2])};
+                end
+                if (sectors == 3)
+                    sites++;
+                if (sectors > 1)
+                    $display("%s channel %0d: site at sample %0d, PCI%s reported", what, c, peak, names);
+            end
+        if (sites < least)
+            fail($sformatf("%s: %0d candidates with three sectors, expected at least %0d", what, sites, least));
     endtask
 
     // ========================================================================
@@ -1253,42 +1311,124 @@ module ocalyn_cse_tb;
         end
     endtask
 
-    // rst_n with clk stopped as the last round of a search starts. A tag of
-    // the search pipeline that the reset left set would start that round's
-    // maximum search again after the reset and send an SSS beat. The second
-    // search of a co-sited candidate ends 1,555 cycles after the first, and
-    // its last round starts 44 cycles before its beat, so the stops fall 1
-    // and 3 cycles into that round.
-    task automatic test_stopped_clock(input int first_offset, input int steps, input int stride);
+    // rst_n with clk stopped, from a falling clk edge. The reset alone must
+    // clear the core, and a beat after it fails the quiet checkers.
+    task automatic stopped_reset(input string what);
+        longint rises;
+        stop_players();
+        quiet_checkers();
+        dfe_valid[0] = 1'b0;
+        clk_paused   = 1'b1;
+        #(period_ns);
+        rises = clk_rises;
+        rst_n = 1'b0;
+        #100.0;
+        rst_n = 1'b1;
+        #(period_ns / 3.0);
+        if (clk_rises != rises || clk !== 1'b0)
+            fail($sformatf("%s: %0d clk edges while rst_n was low", what, clk_rises - rises));
+        clk_paused = 1'b0;
+        registers_reset();
+        settle_clk(400);
+    endtask
+
+    int first_latency = 0;
+
+    task automatic play_channel0();
+        restart();
+        apply_case_config();
+        pss_mode[0]  = EXPECT_ANY;
+        sss_mode[0]  = EXPECT_ANY;
+        play_next[0] = 0;
+        play_last[0] = u_case.sample_count - 1;
+        play_wait[0] = 0;
+        playing[0]   = 1'b1;
+    endtask
+
+    // rst_n with clk stopped in the last round of the second search of a
+    // co-sited candidate. A tag of the search pipeline that the reset left
+    // set would start that round's maximum search again after the reset and
+    // send an SSS beat. The stops are counted back from the second beat, due
+    // 1,555 cycles after the first. The last round's 127 tones and the tail
+    // of 28 end before that beat, so a stop fewer than 155 cycles before it
+    // falls after the round has started. The design's own delay from the
+    // round to the beat, 44 cycles, puts the default stops 1 and 3 cycles
+    // into the round's maximum search.
+    task automatic test_stopped_clock(input int ahead, input int steps, input int stride);
         longint first_beat;
+        longint due;
+        int     peak;
+        void'($value$plusargs("stop_ahead=%d", ahead));
         play_interval = 32;
+        peak          = u_case.cand[0][0][32:9];
+
+        // First and second beats of the candidate without a reset
+        play_channel0();
+        wait (sss_beats[0] > 0);
+        first_beat    = cycle;
+        first_latency = int'(first_beat - stamp[0][peak + sss_offset[0]]);
+        if (last_sss_peak != peak)
+            fail($sformatf("stopped clk: first SSS beat for peak %0d, expected %0d", last_sss_peak, peak));
+        wait (sss_beats[0] > 1);
+        if (last_sss_peak != peak || cycle - first_beat != NID2_CYCLES)
+            fail($sformatf("stopped clk: second SSS beat (peak %0d) %0d cycles after the first, expected %0d",
+                           last_sss_peak, cycle - first_beat, NID2_CYCLES));
+
         for (int step = 0; step < steps; step++) begin
-            restart();
-            apply_case_config();
-            pss_mode[0]  = EXPECT_ANY;
-            sss_mode[0]  = EXPECT_ANY;
-            play_next[0] = 0;
-            play_last[0] = u_case.sample_count - 1;
-            play_wait[0] = 0;
-            playing[0]   = 1'b1;
+            play_channel0();
             wait (sss_beats[0] > 0);
-            first_beat = cycle;
-            while (cycle < first_beat + first_offset + stride * step)
+            due = cycle + NID2_CYCLES;
+            while (cycle < due - ahead + stride * step)
                 @(negedge clk);
 
-            stop_players();
-            quiet_checkers();
-            dfe_valid[0] = 1'b0;
-            clk_paused   = 1'b1;
-            #(period_ns);
-            rst_n = 1'b0;
-            #100.0;
-            rst_n = 1'b1;
-            #(period_ns / 3.0);
-            clk_paused = 1'b0;
-            registers_reset();
-            settle_clk(400);
+            // The search must still be in its last round
+            if (sss_beats[0] != 1)
+                fail($sformatf("stopped clk step %0d: %0d SSS beats taken when clk stopped, %0d cycles before the second was due",
+                               step, sss_beats[0], due - cycle));
+            if (due - cycle > LAST_ROUND || due <= cycle)
+                fail($sformatf("stopped clk step %0d: clk stopped %0d cycles before the second SSS beat, outside the last round (1 to %0d)",
+                               step, due - cycle, LAST_ROUND));
+            stopped_reset($sformatf("stopped clk step %0d", step));
         end
+        play_interval = 40;
+    endtask
+
+    // rst_n with clk stopped while the SSS symbol of a lone candidate is
+    // transformed, which is when the channel estimate's separation pass
+    // runs. The first beat is due as many cycles after sample p + D as in
+    // the run above without a reset. The search and its hand-over take the
+    // last 1,553 cycles or more before it, and the SSS transform the 490
+    // before those, so a stop that far ahead of the beat, and then some way
+    // into the transform, lands in it. The candidate is then played again
+    // from reset and must give the case's results.
+    task automatic test_stopped_estimate(input int into);
+        longint due;
+        int     peak;
+        int     results;
+        void'($value$plusargs("stop_into=%d", into));
+        play_interval = 32;
+        peak          = u_case.cand[0][0][32:9];
+        results       = $countones(u_case.cand[0][0][8:6]);
+
+        play_channel0();
+        wait (taken[0] > peak + sss_offset[0]);
+        due = stamp[0][peak + sss_offset[0]] + first_latency;
+        while (cycle < due - SEARCH - TRANSFORM + into)
+            @(negedge clk);
+        if (first_latency < SEARCH + TRANSFORM || sss_beats[0] != 0 || into < 0 || into >= TRANSFORM)
+            fail($sformatf("stopped estimate: clk stopped %0d cycles into the SSS transform, after %0d SSS beats",
+                           into, sss_beats[0]));
+        stopped_reset("stopped estimate");
+
+        // The same candidate from reset
+        play_channel0();
+        sss_mode[0] = EXPECT_CASE;
+        wait (sss_beats[0] >= results);
+        if (sss_pointer[0] != results)
+            fail($sformatf("stopped estimate: %0d of the first candidate's %0d results after the reset",
+                           sss_pointer[0], results));
+        stop_players();
+        quiet_checkers();
         play_interval = 40;
     endtask
 
@@ -1398,9 +1538,27 @@ module ocalyn_cse_tb;
                 run_case("basic", 1'b1);
                 $display("idle-start SSS latency %0d cycles over %0d candidates", idle_latency_worst, idle_starts);
             end
+            // The co-sited sites follow in the same run, so that the
+            // design's own bench judges them
             "cosited": begin
                 load_case("cosited");
                 run_case("cosited", 1'b1);
+                load_case("site_flat");
+                run_case("site_flat", 1'b1);
+                check_sites("site_flat", 3);
+                load_case("site_paths");
+                run_case("site_paths", 1'b1);
+                check_sites("site_paths", 3);
+            end
+            "site_flat": begin
+                load_case("site_flat");
+                run_case("site_flat", 1'b1);
+                check_sites("site_flat", 3);
+            end
+            "site_paths": begin
+                load_case("site_paths");
+                run_case("site_paths", 1'b1);
+                check_sites("site_paths", 3);
             end
             "offset": begin
                 load_case("offset380");
@@ -1461,7 +1619,8 @@ module ocalyn_cse_tb;
                 end
                 test_random_resets(8);
                 load_case("cosited");
-                test_stopped_clock(1512, 2, 2);
+                test_stopped_clock(43, 2, 2);
+                test_stopped_estimate(20);
             end
             default:
                 fail($sformatf("unknown test %s", test_name));
