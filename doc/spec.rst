@@ -37,7 +37,7 @@ Main clock ``clk``         155 MHz (6.45 ns) at slow_1p08V_125C
 Ring clock ``ring_clk``    40 MHz (25 ns), asynchronous to ``clk``
 Channels                   4, up to 3.84 Msps each
 Sizing parameter           ``LANES`` of ``cse_channel``, range 2 to 8, set to 6
-Cells                      213,667 (4 x 45,764 + 30,611) in the routed layout
+Cells                      231,627 (4 x 47,403 + 42,015) in the routed layout
                            (Section 7.3)
 SRAMs                      12 x RM_IHPSG13_1P_256x32_c2_bm_bist
 Report stream              AXI4-Stream, 64 bits, one beat a report
@@ -595,8 +595,8 @@ must then be
 
 wide, which whole sites of 0.48 µm round up to 2,347.20 µm. With its edge
 sites the partition is 2,355.84 x 567.00 µm (1.336 mm²). The clock tree and
-the timing repair add buffers, and the routed partition holds 45,764 cells at
-66.0% utilization.
+the timing repair add buffers, and the routed partition holds 47,403 cells at
+67.6% utilization.
 
 The height of 150 rows was chosen for the die's aspect ratio. The netlist
 fixes the partition's area at 62%, so a taller partition is narrower, and the
@@ -650,6 +650,12 @@ the strip and the east margin:
 The top's core starts 16 sites (7.68 µm) from the west edge, and the rows
 between it and the partitions' keep-out hold only the DFE port buffers.
 
+The channel estimate of the equalizer (Section 3.3) was added after the
+outline was frozen. It raised the top's cells from 458,258 µm² to
+591,317 µm², or 67.5% of the strip, and the strip's bound in the layout
+settings from 60% to 70%. The strip routed at 77.8% after repair with no
+gcell edge short of tracks and no router violation.
+
 The die is then 2.937 x 2.351 mm = 6.905 mm², with an aspect ratio of 1.25.
 The four partitions take 5.343 mm² of it, the strip 1.169 mm², and the
 margins, channels and keep-outs the remaining 0.392 mm². At this height the
@@ -659,7 +665,7 @@ die can widen by 40 µm, to 2,977 µm, before it reaches 7 mm².
 ----------
 
 The figures of the routed layout are given below with their limits (run
-repair_slew_margin in the runs table).
+release_1_0 in the runs table).
 
 =============================  =====================================  =============
 Item                           Layout                                 Limit
@@ -667,12 +673,12 @@ Item                           Layout                                 Limit
 Die                            2.937 x 2.351 mm, 6.905 mm²            under 7 mm²
 Aspect ratio                   1.25                                   about 1.2
 Partition                      2.356 x 0.567 mm, 1.336 mm²
-Partition utilization          62.0% at floorplan, 65.9% routed       62%
+Partition utilization          62.0% at floorplan, 67.6% routed       62%
 Channels between partitions    7.56 µm, no cells                      at most 30 µm
 South and north margins        30.24 µm                               30 to 40 µm
 West and east margins          30.24 µm, DFE buffers in the west      30 to 40 µm
-Top strip                      0.510 x 2.291 mm, 56.1% at floorplan,
-                               63.1% routed
+Top strip                      0.510 x 2.291 mm, 67.5% at floorplan,
+                               77.8% routed
 Column beside the memories     83.68 µm
 =============================  =====================================  =============
 
@@ -686,8 +692,8 @@ Level        Cells   Cell area  Setup   Hold    Hold    Router      Antenna
                      (µm²)      (ns)    slow    fast    violations  nets
                                         (ns)    (ns)
 ===========  ======  =========  ======  ======  ======  ==========  =======
-cse_channel  45,764  767,332    +0.314  +0.227  +0.091  0           0
-ocalyn_cse   30,611  532,189    +0.228  +0.225  +0.089  0           0
+cse_channel  47,403  788,433    +0.248  +0.272  +0.095  0           0
+ocalyn_cse   42,015  711,060    +0.189  +0.240  +0.084  0           0
 ===========  ======  =========  ======  ======  ======  ==========  =======
 
 The top is timed with each partition as its timing view, so the top's figures
