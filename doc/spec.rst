@@ -880,17 +880,21 @@ than the one measured. The margins below are the largest excess of the runs
 up to margins_2, rounded up. On margins_2 the top's ``rpt_tdata[12]``
 exceeded the first three, because the global routes priced the clock tree
 late and moved both the reference register of its input budget and its
-capture edge. With the tree priced apart every stage's largest excess stays
-under its margin, as the table shows for the runs named.
+capture edge. With the tree priced apart every stage's largest excess stayed
+under its margin on clock_3 and clock_4. On the release layout, whose top
+holds the equalizer's estimate, ``rpt_tdata[57]`` exceeds the clock tree's
+margin by 0.033 ns: repair at global route removed the buffer behind the
+gate that drives its 0.053 pF wire. No endpoint that met a margin failed at
+sign-off in any run.
 
-=================  ========  ==========  ==========
-Stage              Margin    margins_2   clock_4
-=================  ========  ==========  ==========
-Placement          0.37 ns   0.451 ns    0.163 ns
-Clock tree         0.17 ns   0.342 ns    0.073 ns
-Global route       0.17 ns   0.191 ns    0.032 ns
-Detailed route     0.01 ns   -0.004 ns   -0.002 ns
-=================  ========  ==========  ==========
+=================  ========  ==========  ==========  ===========
+Stage              Margin    margins_2   clock_4     release_1_0
+=================  ========  ==========  ==========  ===========
+Placement          0.37 ns   0.451 ns    0.163 ns    0.303 ns
+Clock tree         0.17 ns   0.342 ns    0.073 ns    0.203 ns
+Global route       0.17 ns   0.191 ns    0.032 ns    0.129 ns
+Detailed route     0.01 ns   -0.004 ns   -0.002 ns   -0.004 ns
+=================  ========  ==========  ==========  ===========
 
 The hand-off timing model of the top and flat timing of both netlists differ
 in two ways that can only lower the model's slack. The model's port budgets

@@ -106,3 +106,19 @@ What remains open
   after placement. The rule is measured again on every final layout.
 - The capacitance bar is not changed by this work (50.4% and 41.4% on
   clock_3).
+- On the release layout (release_1_0), whose top holds the equalizer's
+  channel estimate, the clock tree's margin is exceeded by 0.033 ns::
+
+      stage         margin   ends  largest     99% all ends  failed  verdict
+      place           0.37    141    0.303   0.117    1.802       0  pass
+      cts             0.17    141    0.203   0.113    1.286       0  pending
+      global_route    0.17    141    0.129   0.110    0.490       0  pass
+      route           0.01    141   -0.004  -0.005    0.019       0  pass
+
+  The endpoint is ``rpt_tdata[57]``. After the tree an ``a22oi_1`` drives a
+  ``buf_2`` there; repair at global route removed the buffer, and the gate
+  then drives 0.053 pF at a 0.74 ns edge, which the global routes priced at
+  0.431 ns of slack against 0.221 ns extracted. A repair slew limit of 20%
+  would have caught that edge, but on clock_2 it left the top's global route
+  short of tracks, so the row stands in signoff/pending. Both delay bars
+  hold there (500 of 500).

@@ -48,3 +48,5 @@ coupling_2,cse_channel,final,0.235,0.000,0.092,24,,,47231,wire capacitance coupl
 coupling_2,ocalyn_cse,final,0.297,0.000,0.067,719,,,34188,as above; sign-off setup +0.302 hold +0.095
 clock_4,cse_channel,final,0.248,0.000,0.095,30,0,788433,47403,clock pricing of clock_3 and the coupling of coupling_2; sign-off setup +0.276 hold +0.109
 clock_4,ocalyn_cse,final,0.274,0.000,0.102,699,0,567247,33666,as above; sign-off setup +0.299 hold +0.120; delay 500 of 500 at both levels; every stage margin held
+release_1_0,cse_channel,final,0.248,0.000,0.095,30,0,788433,47403,make signoff from a clean clone of aa92d45; SIGNOFF PASS; sign-off setup +0.276 hold +0.109
+release_1_0,ocalyn_cse,final,0.189,0.000,0.084,1348,0,711060,42015,equalizer's channel estimate (W1); global route left no edge short of tracks; SIGNOFF PASS; sign-off setup +0.200 hold +0.102; flat timing setup +0.149 hold +0.084
