@@ -13,16 +13,17 @@ Ocalyn-CSE is delivered as one hard block, ``ocalyn_cse``, that contains four
 hardened ``cse_channel`` partitions, twelve SRAMs and the top's own logic.
 Its west edge is turned toward the digital front end (DFE), and it reports to
 the scanner's processor over AXI4-Stream from its east edge. The outline was
-fixed at RTL freeze and is given below with the run that built it.
+fixed at RTL freeze and is given below as the sign-off of the release run
+at commit aa92d45 (run release_1_0) measured it.
 
 ===================  ================================  ==================
 Item                 Value                             Run
 ===================  ================================  ==================
-Block outline        2,936.64 x 2,351.16 µm,           margins_2
+Block outline        2,936.64 x 2,351.16 µm,           release_1_0
                      6.905 mm², aspect ratio 1.25
-Partition outline    2,355.84 x 567.00 µm, four        margins_2
+Partition outline    2,355.84 x 567.00 µm, four        release_1_0
                      stacked on the west edge
-Placed cells         34,314 in the top, 47,231 in      margins_2
+Placed cells         42,015 in the top, 47,403 in      release_1_0
                      each partition
 ===================  ================================  ==================
 
@@ -127,10 +128,10 @@ within 3%.
 ===================  ================  =======  ==========================
 Figure               Value             Limit    Run
 ===================  ================  =======  ==========================
-Drop in a partition  0.108% (1.3 mV)   2.0%     sign-off at commit 53949e2
-Drop at the top      0.151% (1.8 mV)   1.0%     sign-off at commit 53949e2
-Both levels          0.259% (3.1 mV)   3%
-Power, typical       297.8 mW          none     sign-off at commit 53949e2,
+Drop in a partition  0.108% (1.3 mV)   2.0%     release_1_0, sign-off
+Drop at the top      0.154% (1.8 mV)   1.0%     release_1_0, sign-off
+Both levels          0.262% (3.1 mV)   3%
+Power, typical       305.7 mW          none     release_1_0, sign-off,
                                                 its own workload
 ===================  ================  =======  ==========================
 
@@ -146,24 +147,23 @@ the clock pin to the registers is given below as the mean arrival over the
 block's registers, with the spread of the registers on the block's ports.
 The typical corner is timed by sign-off only.
 
-=========  ===============  ============  ==================  ==========================
-Clock      Corner           Mean arrival  Port registers      Run
-=========  ===============  ============  ==================  ==========================
-``clk``    slow_1p08V_125C  2.218 ns      2.160 to 2.261 ns   sign-off at commit 53949e2,
-                                                              flat timing of margins_2
-``clk``    typ_1p20V_25C    1.373 ns                          sign-off at commit 53949e2
-``clk``    fast_1p32V_m40C  0.904 ns      0.857 to 0.934 ns   sign-off at commit 53949e2,
-                                                              flat timing of margins_2
-ring_clk   slow_1p08V_125C  1.335 ns      1.331 to 1.335 ns   sign-off at commit 53949e2,
-                                                              flat timing of margins_2
-ring_clk   typ_1p20V_25C    0.827 ns                          sign-off at commit 53949e2
-ring_clk   fast_1p32V_m40C  0.544 ns      0.539 to 0.542 ns   sign-off at commit 53949e2,
-                                                              flat timing of margins_2
-=========  ===============  ============  ==================  ==========================
+=========  ===============  ============  ==================
+Clock      Corner           Mean arrival  Port registers
+=========  ===============  ============  ==================
+``clk``    slow_1p08V_125C  2.369 ns      2.316 to 2.416 ns
+``clk``    typ_1p20V_25C    1.461 ns
+``clk``    fast_1p32V_m40C  0.949 ns      0.921 to 0.990 ns
+ring_clk   slow_1p08V_125C  1.341 ns      1.337 to 1.373 ns
+ring_clk   typ_1p20V_25C    0.827 ns
+ring_clk   fast_1p32V_m40C  0.541 ns      0.536 to 0.561 ns
+=========  ===============  ============  ==================
 
-At the slow corner the registers on the block's ports lie within 0.056 ns of
-the mean arrival, and the skew over all of the top's registers is 0.178 ns
-(sign-off at commit 53949e2). The port budgets count from the mean arrival,
+The mean arrivals are those of the top's sign-off and the port registers'
+range is that of flat timing of both netlists, both in the release run at
+commit aa92d45. At the slow corner the top's sign-off, which times the
+partitions through their views, puts the registers on the block's ports
+within 0.048 ns of the mean arrival, and the skew over all of the top's
+registers at 0.171 ns. The port budgets count from the mean arrival,
 not from the clock pin. The chip's clock tree should therefore deliver
 ``clk`` to the DFE and to the report receiver one mean insertion delay after
 it reaches the block's ``clk`` pin. A clock that reaches the DFE or the
@@ -290,8 +290,10 @@ The block's layouts carry filler cells in every free site of their rows but
 no metal or Activ fill, and timing was signed off without fill. The kit's
 density rules are judged over the whole die and in every window of 800 x 800
 µm, and the kit's deck places 35 such windows over the block's outline
-alone. The deck, run alone on the block's unfilled GDS of run margins_2,
-gives the densities below with the rules that apply.
+alone. The deck was run alone on the block's unfilled GDS of run margins_2,
+an earlier layout of the same outline, and was not run again on the release
+layout (run release_1_0). Its densities are given below with the
+rules that apply.
 
 ==========  ========  ============================  =============  ================
 Layer       Block     Rules                         Limits         Fill needed
@@ -324,9 +326,10 @@ marker. Fill on TopMetal2 between the block's straps keeps the TM2.bR
 spacing wherever a fill shape is wider than 5 µm.
 
 Fill adds coupling capacitance to every signal wire, which the sign-off
-timing did not include. The block's smallest slack is +0.272 ns for setup at
-the slow corner and +0.109 ns for hold at the fast corner, both in a
-partition (sign-off at commit 53949e2). After fill the block must be
+timing did not include. The block's smallest slack is +0.200 ns for setup at
+the slow corner and +0.102 ns for hold at the fast corner, both at the top
+on the paths of a tone memory's SRAM (release run at commit aa92d45). In a
+partition they are +0.276 ns and +0.109 ns. After fill the block must be
 extracted again with its fill and timed at both corners.
 
 10 Test
@@ -349,22 +352,27 @@ and the run that measured it.
 Item                            Figure                                      Run
 ==============================  ==========================================  ======================
 Density                         no fill in the layouts; the block alone     kit's density deck
-                                fails M1.j to M5.j, TM1.c, TM2.c and        on margins_2
-                                M2Fil.h to M5Fil.h (Section 9)
-Co-sited sectors                with sectors at 0, -3 and -6 dB at one      reference model
-                                timing the two weaker get a wrong PCI,
-                                winner to runner-up ratio 0.46 to 0.5
-                                (Design Review, W1)
-Wire capacitance estimate       49.6% (partition) and 40.2% (top) of nets   make rc-report on
-after global route              of 100 µm or more within 10% of             margins_2
+                                fails M1.j to M5.j, TM1.c, TM2.c and        on the layout of
+                                M2Fil.h to M5Fil.h (Section 9)              margins_2
+Late entries of a candidate     an N_ID_2 whose own peak lies 5 or more     reference model,
+                                samples after its candidate's peak gets a   100 draws at each
+                                wrong PCI: 15 of 100 at 5 samples, 94 of    offset
+                                100 at 6 (Design Review, W4)
+Weak co-sited sector            a sector 6 dB below the strongest of its    reference model
+                                site is not detected at the THRESH floor
+                                of 0x0200 (Design Review, W5)
+Wire capacitance estimate       50.5% (partition) and 43.3% (top) of nets   make rc-report in
+after global route              of 100 µm or more within 10% of             release_1_0
                                 extraction, against 90%
-Wire delay estimate after       492 of the 500 worst partition paths        make rc-report on
-global route                    within 5%, against 500                      margins_2
-Stage setup margins             largest excess over sign-off 0.451, 0.342   make rc-report on
-                                and 0.191 ns against margins of 0.37, 0.17  margins_2
-                                and 0.17 ns; no endpoint that met a margin
-                                failed at sign-off
+Stage setup margins             held at placement, global route and         make rc-report in
+                                detailed route; after the clock tree the    release_1_0
+                                top's ``rpt_tdata[57]`` exceeded its
+                                sign-off slack by 0.203 ns against a
+                                margin of 0.17 ns; no endpoint that met a
+                                margin failed at sign-off
 ==============================  ==========================================  ======================
 
-The last three items concern the flow's estimates and not the signed-off
-layout, whose timing is judged on extracted wires.
+The last two items concern the flow's estimates and not the signed-off
+layout, whose timing is judged on extracted wires. The wire delay estimate
+after global route is no longer open, since 500 of the 500 worst paths of
+each level lie within 5% of their extracted delay in the same report.

@@ -24,34 +24,27 @@ To see that it can fail on a missing input, it was run with
 
     flat_timing: no parasitics for u_chan0: build/checks/bad/no_such.spef
 
-On the final, extracted layouts of both levels it fails on real paths. In
-shift mode at the slow corner, 195 reset pins in ``u_chan3`` miss the 6.0 ns
-bound on ``rst_n``, by up to 0.30 ns::
+The check first failed in shift mode by 0.304 ns on ``rst_n`` into
+``u_chan3``, which a share of the 6.0 ns reset bound for each level fixed
+(Ocalyn-CSE Design Review, Section 4, finding B6). In the release run at
+commit aa92d45 (run release_1_0) the worst of these reset paths has +1.068 ns.
 
-    Startpoint: rst_n (input port)
-    Endpoint: u_chan3/u_delay_line.line[720]$_DFF_PP0_
-              (recovery check against rising-edge clock clk)
-        1.788 ^ rebuffer4069/X (sg13g2_buf_2)          top's wire to the partition pin
-        2.359 ^ u_chan3/_35429_/X (sg13g2_mux2_2)      reset bypass
-        6.056 ^ u_chan3/u_delay_line.line[720]$_DFF_PP0_/RESET_B
-    -0.304   slack (VIOLATED)
+The release run judged the final, extracted layouts of both levels and
+passed::
 
-In shift the reset bypass passes ``rst_n`` straight to every flop's reset.
-The partition spends 3.9 ns of the bound inside itself and the top 1.8 ns
-on its way to the northmost partition, and each level meets its own share
-alone. The fix belongs to the constraints or the reset tree: a share of the
-bound for each level, or a shallower tree in the partition. The first
-placement record noted the same path at the top's partition pins.
+    flat-timing: cse_channel at final (extracted), ocalyn_cse at final (extracted)
+    flat-timing: PASS
 
-The results on the final stage are given below (slack in ns).
+Its results are given below (slack in ns). The worst functional setup path
+at the slow corner runs from ``rpt_tready`` to ``u_report.rpt_tdata[57]``.
 
 ======  ===============  =========  =========  ========  ========
 Mode    Corner           Setup WNS  Setup TNS  Hold WNS  Hold TNS
 ======  ===============  =========  =========  ========  ========
-func    slow_1p08V_125C  +0.177     0          +0.214    0
-func    fast_1p32V_m40C  +1.346     0          +0.073    0
-shift   slow_1p08V_125C  -0.304     -9.681     +0.214    0
-shift   fast_1p32V_m40C  +3.371     0          +0.073    0
+func    slow_1p08V_125C  +0.149     0          +0.240    0
+func    fast_1p32V_m40C  +1.420     0          +0.084    0
+shift   slow_1p08V_125C  +1.068     0          +0.240    0
+shift   fast_1p32V_m40C  +3.986     0          +0.084    0
 ======  ===============  =========  =========  ========  ========
 
 The clock arrival at the port and boundary registers is given below, as the
@@ -61,14 +54,11 @@ group (ns, functional mode).
 ===============  ========  ==============  ======  ===================================
 Corner           Clock     Mean arrival    Spread  Widest group
 ===============  ========  ==============  ======  ===================================
-slow_1p08V_125C  clk       2.040 to 2.062  0.074   top's ports
-slow_1p08V_125C  ring_clk  1.169 to 1.223  0.061   both sides of u_chan1's pins
-fast_1p32V_m40C  clk       0.854 to 0.885  0.055   top's ports
-fast_1p32V_m40C  ring_clk  0.502 to 0.523  0.024   both sides of u_chan1's pins
+slow_1p08V_125C  clk       2.341 to 2.438  0.118   both sides of u_chan0's pins
+slow_1p08V_125C  ring_clk  1.348 to 1.372  0.036   top's ports
+fast_1p32V_m40C  clk       0.929 to 0.981  0.070   top's ports
+fast_1p32V_m40C  ring_clk  0.542 to 0.560  0.025   top's ports
 ===============  ========  ==============  ======  ===================================
 
-On the placed databases, with the placement estimate and ideal clocks, the
-same check gave a hold WNS of -0.445 ns (slow) and -0.190 ns (fast), all into
-the SRAMs ahead of hold repair, and a shift-mode setup WNS of -0.651 ns on the
-same reset paths. The four sessions take 30 s with 4 threads. The typical
-corner is not timed.
+Every net was annotated in all four sessions. The four sessions take about
+20 s with 4 threads. The typical corner is not timed.

@@ -69,6 +69,41 @@ inside is checked by the partition's own runs of the same GDS, the main
 sign-off and the extra rules above. The machine was shared with other jobs
 during both runs.
 
+Release Run
+===========
+
+In the release run at commit aa92d45 (run release_1_0), ``make signoff`` ran
+``make drc-extra`` in a clean clone after the sign-off of both levels had
+passed, on the final layouts that those runs signed off (GDS sha256
+395abdda for the partition and 1a49b5e0 for the top). Both levels passed
+again. Their verdict lines are given below.
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 1022 s
+           note: black boxes, not checked inside: RM_IHPSG13_1P_256x32_c2_bm_bist (the kit's)
+           note: density was not checked
+   SIGNOFF PARTIAL cse_channel_extra (not signed off): 1 passed; not run: lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure, crossings, frozen, placement, macros, grid, routing, antenna, power, ir, lvs, corners, parasitics, slack, clocks, electrical, sdc, constrained, exceptions, rebuilt, levels, goals, faults, record
+
+   PASS  drc          3 of 3 items passed, 717 s
+           note: black boxes, not checked inside: cse_channel (passed in build/signoff/cse_channel/report.json)
+           note: black boxes, not checked inside: RM_IHPSG13_1P_256x32_c2_bm_bist (the kit's)
+           note: density was not checked
+   SIGNOFF PARTIAL ocalyn_cse_extra (not signed off): 1 passed; not run: lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure, crossings, frozen, placement, macros, grid, routing, antenna, power, ir, lvs, corners, parasitics, slack, clocks, electrical, sdc, constrained, exceptions, rebuilt, levels, goals, faults, record
+
+The figures of both runs are given below beside those of the main deck in
+the same release run. The whole run is timed from the start of the
+``signoff`` command to its report.
+
+===========  ====================  ========  =========  ==========  ===========
+Level        Deck                  Rules     Markers    drc check   Whole run
+===========  ====================  ========  =========  ==========  ===========
+cse_channel  main (sign-off)       590       0          340 s
+ocalyn_cse   main (sign-off)       590       0          432 s
+cse_channel  main and extra        862       0          1,022 s     17 min 1 s
+ocalyn_cse   main and extra        862       0          717 s       11 min 57 s
+===========  ====================  ========  =========  ==========  ===========
+
 Density
 =======
 
