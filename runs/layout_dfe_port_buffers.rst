@@ -37,4 +37,4 @@ Scan controls held in setup repair   -0.260     -0.288
 ===================================  =========  =========
 
 The remaining miss at the partitions' rst_n pins is described in
-layout_first_placement.rst.
+runs record *First placement of both levels*.

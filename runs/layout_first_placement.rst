@@ -18,7 +18,7 @@ this placement, and they time it at the top.
 The partition's width follows from its area at 62%, flops counted at their
 scan size, in the fixed height of 529.2 um. The top's width follows from the
 partitions' column and its own logic at 60%, but not under 580 um (see
-layout_top_strip_width.rst), since its height is fixed by the stack of four
+runs record *Width of the top's logic strip*), since its height is fixed by the stack of four
 partitions.
 
 The figures are given below.

@@ -117,7 +117,7 @@ RM_IHPSG13_1P_BLDRV), 1 or 4 nm off the grid. Sign-off treats the kit's
 memory as a black box where the checked layout places it, and a partition
 as one only where it finds the partition's own passing run, which was not
 the case here. With that run found, the top's DRC and LVS passed
-(layout_slew_and_scan_repair.rst).
+(runs record *Slew margin and scan controls in repair*).
 
 Not run here: power and IR drop, which need the bench's workload, the check
 of levels, and flat timing across the levels.

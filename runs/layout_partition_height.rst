@@ -7,7 +7,7 @@ Partition height and the die's aspect
 =========================================
 
 With the tone memories at the north end of the strip
-(layout_tone_stack.rst), the die of 6.807 mm2 met the area limit, but its
+(runs record *Tone memory stack and the 7 mm2 outline*), the die of 6.807 mm2 met the area limit, but its
 aspect of 1.41 missed the specification's rectangle of about 1.2:1. The
 partition's area is fixed by its netlist at 62%, so its height trades against
 its width, and the strip, which no longer needs room for wires past the

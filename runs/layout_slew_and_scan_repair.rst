@@ -6,7 +6,7 @@
 Slew margin and scan controls in repair
 =========================================
 
-Two misses remained after the first routed runs (layout_first_route.rst),
+Two misses remained after the first routed runs (runs record *First routed layouts of both levels*),
 both on the netlist with the ring node's synchronous clears.
 
 Once the partition's shift constraints gave its resets 4 ns of the 6 ns

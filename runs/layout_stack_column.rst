@@ -6,7 +6,7 @@
 Column beside the tone memory stack
 =========================================
 
-With the tone memories at the north end (layout_tone_stack.rst), the top's
+With the tone memories at the north end (runs record *Tone memory stack and the 7 mm2 outline*), the top's
 logic at its width by area, 477 um, leaves a column of 50 um between the
 partitions and the stack. The first routed runs of both levels routed there
 once, with a miss of 0.028 ns, and then, after a change of repair margins,
@@ -50,5 +50,5 @@ Strip (um)   Die (mm2)    Congested     Global route              Route WNS
 
 The misses at 530 and 550 um are on the paths from rpt_tready to the report
 registers, which vary with the placement of the report unit (see
-layout_first_route.rst). The die is 2,926.08 x 2,351.16 um, 6.880 mm2 with
+runs record *First routed layouts of both levels*). The die is 2,926.08 x 2,351.16 um, 6.880 mm2 with
 an aspect of 1.24.

@@ -57,10 +57,10 @@ Mid-height, first        7.224        1.40     580         0           +0.219
 Mid-height, by area      7.035        1.36     498         2,450       +0.304
 Mid-height, narrower     6.807        1.41     497         2,570       +0.308
 channels and margins
-South end                6.807        1.41     497         placement failed
+South end                6.807        1.41     497         placement   failed
 North end                6.807        1.41     497         0           +0.277
 =======================  ===========  =======  ==========  ==========  ========
 
 The aspect was brought to 1.23 afterwards by a taller partition
-(layout_partition_height.rst). Routing was judged at global route of the
-placement here; the routed layouts are described in layout_first_route.rst.
+(runs record *Partition height and the die's aspect*). Routing was judged at global route of the
+placement here; the routed layouts are described in runs record *First routed layouts of both levels*.
