@@ -4,10 +4,14 @@
 
 LEVELS      := cse_channel ocalyn_cse
 BUILD       := build
+
+# Release 1.1 is release 1.0 with this change, kept in eco/ (flow/eco.mk).
+# ECO= builds and signs off the tree as it stands, release 1.0 here.
+ECO         ?= late_entries
 KIT         := $(BUILD)/kit
 SIGNOFF_OUT ?= $(BUILD)/signoff
 
-.PHONY: all kit check-kit check flow-results signoff drc-extra clean \
+.PHONY: all kit check-kit check check-levels flow-results signoff signoff-levels drc-extra clean \
         $(addprefix synth-,$(LEVELS)) $(addprefix early-,$(LEVELS)) \
         $(addprefix function-,$(LEVELS)) $(addprefix signoff-,$(LEVELS)) \
         $(addprefix drc-extra-,$(LEVELS))
@@ -102,7 +106,7 @@ early-ocalyn_cse signoff-ocalyn_cse: $(foreach corner,$(VIEW_CORNERS),$(PARTITIO
 # The partition signs off first, as the top's check of levels reads its run.
 # The kit's extra DRC rules, the project's own checks and the wire and stage
 # margin report follow.
-signoff: check-kit
+signoff-levels: check-kit
 	$(MAKE) signoff-cse_channel
 	$(MAKE) signoff-ocalyn_cse
 	$(MAKE) drc-extra
@@ -118,7 +122,7 @@ drc-extra:
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-check: check-kit
+check-levels: check-kit
 	$(MAKE) $(addprefix function-,$(LEVELS))
 	$(MAKE) $(addprefix synth-,$(LEVELS))
 	$(MAKE) layout
@@ -133,5 +137,29 @@ flow-results: layout
 	python3 scripts/flow_results.py signoff/pending \
 	    $(foreach level,$(LEVELS),$(LAYOUT)/$(level)/reports/final_summary.txt)
 
+# ----------------------------------------------------------------------------
+# Release
+# ----------------------------------------------------------------------------
+
+# With a change in eco/, the release is the patched copy. Its sign-off
+# compares each level with the frozen layout, which is built here first.
+# The copy holds the same limits files, which are compared with the locked
+# ones here. Continuous integration checks the copy alone, whose own checks
+# need no frozen layout.
+ifeq ($(ECO),)
+signoff: signoff-levels
+check: check-levels
+handoff: handoff-levels
+else
+include flow/eco.mk
+signoff: check-kit
+	signoff run signoff/cse_channel.toml --only lock --out $(SIGNOFF_OUT)/lock
+	$(MAKE) layout
+	$(MAKE) eco-signoff
+check: check-kit
+	$(MAKE) eco-check
+handoff: eco-handoff
+endif
+
 clean:
-	rm -rf $(BUILD)/kit $(BUILD)/synth $(BUILD)/signoff
+	rm -rf $(BUILD)/kit $(BUILD)/synth $(BUILD)/signoff $(BUILD)/eco

@@ -15,7 +15,7 @@ HANDOFF_COMMIT    = $(shell git describe --always --dirty --abbrev=12)
 MODEL_BELOW      ?= 0.36
 MODEL_ABOVE      ?= 0.02
 
-.PHONY: handoff handoff-views handoff-checks handoff-check-liberty handoff-check-lef handoff-check-sdc \
+.PHONY: handoff handoff-levels handoff-views handoff-checks handoff-check-liberty handoff-check-lef handoff-check-sdc \
         handoff-check-netlist
 
 # The views are written from the final layouts of both levels, which the
@@ -23,7 +23,7 @@ MODEL_ABOVE      ?= 0.02
 # every check has passed.
 handoff_layouts := $(foreach level,$(LEVELS),$(LAYOUT)/$(level)/gds.stamp) $(PARTITION_VIEWS)/views.stamp
 
-handoff: handoff-views
+handoff-levels: handoff-views
 	@$(MAKE) --no-print-directory handoff-checks
 	$(PYTHON) scripts/handoff_manifest.py $(HANDOFF) --commit $(HANDOFF_COMMIT) \
 	  --levels $(LEVELS) --corners $(VIEW_CORNERS) --modes $(HANDOFF_MODES)
