@@ -163,18 +163,15 @@ W3   low       The magnitude max + min/2 can be 11.8%    Accepted. The reference
                                                          (300 sectors, 1.07). At 8.5 kHz 6 of 300
                                                          sectors, all at -6 dB, got a wrong PCI,
                                                          which stays open.
-W4   medium    A candidate lists every N_ID_2 detected   Open. The estimate is taken over 16-tone  reference model, 100 draws at
-               within its 16-sample window at the peak   blocks, and a late entry turns its phase  each offset. Top bench, run
-               of the largest. An entry whose own peak   by 2 pi x 5 x 16 / 128 across a block at  test=windows, holds an entry 4
-               lies 5 or more samples after that peak    5 samples. The equalizer before the W1    samples late (margin 1.28).
-               gets a wrong PCI: 15 of 100 at 5          fix found these up to the 9-sample
-               samples, 94 of 100 at 6 and all at 7 to   cyclic prefix. Blocks of 8 tones reach 9
-               9.                                        samples for about 600 more flip-flops,
-                                                         but got 5 of 600 two-path sectors and 13
-                                                         of 600 at 5 kHz residual wrong. Windows
-                                                         moved 2 samples later reach 6 samples,
-                                                         but got 20 of 300 co-sited sectors at 5
-                                                         kHz residual wrong.
+W4   high      A candidate lists every N_ID_2 detected   Fixed in release 1.1. The candidate word  reference model run
+               within its 16-sample window at the peak   gives each entry's offset from the peak,  late_entries, 100 draws at each
+               of the largest. An entry whose own peak   and an entry more than 2 samples from a   offset from -15 to +15 on one
+               lies 5 or more samples after that peak    job's offset gets a job of its own,       and two paths. Top bench, run
+               gets a wrong PCI: 9 of 100 at 5 samples,  whose windows are rotated to its timing   test=windows, case late_entries
+               73 at 6 and 91 to 97 at 7 to 9 (one       (Ocalyn-CSE Design Specification,         (entries at -6, -5, +6, +7 and
+               path), and 4 to 89 of 100 from 4 to 9 on  Sections 3.2 and 3.4). No wrong PCI in    +9, every bin). Partition
+               two paths. Entries 6 or more samples      any draw from -15 to +15, on one path or  bench, every candidate word
+               early fail as well.                       two. sss_cycles stays at 2,539.           checked whole.
 W5   medium    A sector 6 dB below the strongest of its  Open. Lowering THRESH below 0x0200 would  reference model. The site
                site holds about a seventh of the         break the usage rule of W2, and below     cases of the top bench run at
                window's energy. Its M^2/E is about 400   about 0x0110 noise and the stronger       THRESH 0x0140, below the
@@ -182,6 +179,10 @@ W5   medium    A sector 6 dB below the strongest of its  Open. Lowering THRESH b
                the THRESH floor of 0x0200 (512), so the  reports. The partition would need a       reported.
                partition never reports it at the usage   threshold that follows the site's
                rule of W2.                               strongest sector.
+W6   medium    Through two paths, a sector 6 dB below    Open, as W5. Release 1.0 and 1.1 alike.   reference model run
+               the strongest of its site is missing      The bench's site cases carry the sector   site_table, candidates formed by
+               from the candidate at 117 of 200 sites,   at 0x0140 through tuned draws.            the partition model.
+               even at THRESH 0x0140.
 ===  ========  ========================================  ========================================  ==============================
 
 4 Review of the Built Design
@@ -269,3 +270,45 @@ V5   low       The search still reads Y_pss(k) on every  Open, as a cost in powe
                tone, though nothing uses it: 1,552       specification says so (Section 3.2).      Specification, Section 3.2
                macro reads of no use in each search.
 ===  ========  ========================================  ========================================  ==============================
+
+6 Review of the Late-Entry Change
+=================================
+
+The change of release 1.1 for W4 was reviewed in the same way, from the
+requirements, the plan, the specifications and the RTL. The queue was
+compared with release 1.0's cycle by cycle under random traffic (8 seeds of
+1 million cycles and 15 of 2 million) with every coincidence of copy,
+release, fetch and push, and the fetch with 8,000 random fetches at every
+offset from -15 to +15 with word gaps, checking every point and bank. No
+mismatch was found. The findings are listed below.
+
+===  ========  ========================================  ========================================  ==============================
+ID   Severity  Failing case                              Fix or status                             Covered by
+===  ========  ========================================  ========================================  ==============================
+L1   medium    A tree that holds the change in place     Fixed. The sources of release 1.0 stay    make signoff from a clean
+               and also names the change as a patch      in the tree, and the change is the patch  checkout (run release_1_1),
+               builds release 1.1 twice and compares it  in eco/late_entries, which make applies   and continuous integration,
+               with itself, and without the patch no     to a copy.                                which builds the copy.
+               target builds.
+L2   medium    Sectors of one site whose timing lies     Fixed. An entry within 2 samples of the   reference model run
+               between two samples peak on neighbouring  lead's offset joins the lead's job        site_table, case of timing
+               samples, so a job for each offset gave    (Ocalyn-CSE Design Specification,         between samples. Top bench,
+               185 of 200 such sites two jobs and 13     Section 3.4): 1.07 jobs a site, as in     run test=windows, case
+               three, 980 cycles each beyond the first,  release 1.0.                              late_entries, whose beat order
+               with no PCI gained.                                                                 differs under the two rules.
+L3   low       The SSS beat carries the candidate's      Open. Release 1.1 changes only what W4    Ocalyn-CSE Interface
+               peak p, not the entry's own peak, so two  needs. The PSS beats give each entry's    Specification, Section 6.1
+               entries of one candidate 6 and 9          own sample.
+               samples late are both reported at p.
+L4   low       The documents described release 1.0 in    Fixed.                                    this document, Ocalyn-CSE
+               W4, in the estimate tables of Section                                               Design Specification, Section
+               3.3 and in the sentence on co-sited                                                 3.3
+               rows.
+L5   low       An early entry's window holds -t          Accepted. No wrong PCI from -15 to -1     reference model run
+               samples of the next symbol, which the     in the model's draws.                     late_entries
+               rotation cannot correct.
+===  ========  ========================================  ========================================  ==============================
+
+The review did not check timing (the sign-off does), the netlists' simulation
+(the sign-off's gate simulation does), LANES other than 6, and resets in each
+cycle of a fetch with an odd offset.

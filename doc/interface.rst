@@ -74,7 +74,7 @@ Port              Dir   Width  Function
 ``pss_valid``     out   1      one-cycle PSS report strobe, at most one a sample
 ``pss_data``      out   57     PSS report, Section 5.1
 ``cand_valid``    out   1      a full queue slot is presented
-``cand_data``     out   33     presented candidate, Section 5.2
+``cand_data``     out   48     presented candidate, Section 5.2
 ``fetch_req``     in    1      one-cycle request to stream the presented slot
 ``fetch_valid``   out   1      ``fetch_data`` holds a word
 ``fetch_data``    out   32     slot word, two samples, Section 5.3
@@ -151,7 +151,8 @@ sample included. Within the window the partition keeps, for each N_ID_2, its
 largest M, its bin and its sample. When the window closes, one candidate is
 formed. Its peak sample p is the sample of the largest of those maxima (the
 earliest on a tie), and it lists each N_ID_2 detected in the window with its
-best bin. Co-sited sectors therefore form one candidate.
+best bin and the offset of its own sample from p (-15 to +15). Co-sited
+sectors therefore form one candidate.
 
 The PSS symbol of a candidate is samples p - 127 to p. Its SSS symbol is
 samples p - 127 + D to p + D, with D the SSS offset register. Once sample p + D
@@ -214,11 +215,17 @@ Bits       Field
 5.2 Candidate
 -------------
 
-The presented candidate ``cand_data`` is given below.
+The presented candidate ``cand_data`` is given below. The offset of an
+N_ID_2 is the sample of its own largest maximum in the window minus p, so the
+entry that gives p has offset 0. The bin and offset of an N_ID_2 that is not
+in the mask are 0.
 
 =========  ================================================
 Bits       Field
 =========  ================================================
+[47:43]    offset of N_ID_2 = 2, two's complement
+[42:38]    offset of N_ID_2 = 1, two's complement
+[37:33]    offset of N_ID_2 = 0, two's complement
 [32:9]     peak sample index p
 [8:6]      N_ID_2 mask, bit i for N_ID_2 = i
 [5:4]      bin of N_ID_2 = 2
@@ -302,10 +309,12 @@ its channel and marked by the lost bit of that channel's next PSS beat. A PSS
 beat that has been offered is never withdrawn. If it is taken later than 52
 cycles after its sample, a late notice beat follows it.
 
-A candidate is transformed once for each distinct bin among its N_ID_2
-entries, in the order of the lowest N_ID_2 that each bin serves, and each
-transform is followed by one search for each N_ID_2 on that bin, in
-ascending order. One SSS beat leaves for each search. The winner of a search
+A candidate is handled as one or more jobs. The lowest N_ID_2 that no job
+serves yet leads a job at its own bin and offset, and every other N_ID_2 not
+yet served, with the same bin and an offset within 2 samples of the lead's,
+joins it. Each job is transformed once, at the timing of the lead's offset,
+and then searched once for each of its N_ID_2, in ascending order. Jobs
+follow each other in the order of their leads. One SSS beat leaves for each search. The winner of a search
 is the N_ID_1 with the largest metric, the lowest N_ID_1 on a tie. SSS
 reports wait in a queue of four. A report that finds four queued is dropped,
 even if one leaves in the same cycle, and is counted in SSS_DROPS and marked

@@ -197,7 +197,8 @@ Unit                  Function
 ``cse_sss_sched``     round-robin choice among waiting candidates, fetch,
                       release and sequencing of transforms and searches
 ``cse_fetch``         writes the fetched samples, scaled by 64 to 16 bits, at
-                      their bit-reversed points in pair A
+                      their bit-reversed points in pair A, rotated to the
+                      job's offset
 ``cse_tone_mem``      four 256x32 SRAMs as two bank pairs, A and B
 ``cse_fft``           radix-2 transform, one butterfly a cycle, 16-bit I and
                       Q halved at each stage, whose complex multiplier also
@@ -233,6 +234,33 @@ Phases are counted in steps of -2 pi / 768. A twiddle W^e = exp(-j 2 pi e /
 128) is then 6e steps, and E is -3, -1, +1 or +3 steps for the bins of -15,
 -5, +5 and +15 kHz. ``cse_derotate`` adds the two phases and looks up the
 rotated twiddle as a 12-bit factor scaled by 1024.
+
+A job of a candidate has a bin and an offset t, the distance in samples
+from the candidate's peak p to the peak of the N_ID_2 entry that leads it
+(Section 3.4). The fetched symbols are windows that end at p, so an entry whose
+peak lies t samples later finds the last t samples of its symbol missing
+and its cyclic prefix at the front. ``cse_fetch`` therefore writes sample j
+of a fetched symbol at point (j - t) mod 128, which makes the window the
+entry's own symbol whenever t is at most the prefix of 9 samples.
+
+The t samples that move from the front to the end were received 128
+samples before the points at which the transform derotates them, so each
+must be turned by E^-128 as well, half a turn at -15 and +15 kHz and a
+sixth of a turn at -5 and +5 kHz. These samples are the lower inputs of the
+stage-0 butterflies whose upper sample n is 64 - t or more, and the twiddle
+of those butterflies is E^-64 in place of E^64. For an early entry (t below
+0) the moved samples come from the next symbol, which no factor corrects,
+so they are left as they are, and the entry is equalized with -t samples
+of interference.
+
+A write takes two samples, and its two points must lie in opposite banks.
+For an even t the samples of one fetched word, 2w and 2w + 1, go to
+neighbouring points that start at an even point. For an odd t, ``cse_fetch``
+holds the second sample of each word and writes it with the first sample of
+the next word, and writes the first and last samples of each symbol
+together, in the cycle of the next symbol's first word or, for the SSS
+symbol, in the cycle after its last word. A fetch with an odd offset
+therefore ends one cycle later.
 
 A point of the tone memory is addressed by a symbol bit (PSS or SSS) and a
 7-bit index. Its bank within a pair is the XOR of all eight address bits. Two
@@ -326,6 +354,11 @@ One path, 0, -3 and -6 dB, 5 kHz     13, 0.97     4, 1.06      4, 1.07
 residual offset
 ===================================  ===========  ===========  ===========
 
+These figures, and those of the next table, were measured on release 1.0,
+with each site's candidate given rather than formed by the partition model.
+In release 1.1 the sectors 4 samples late get a job of their own, and the
+late row becomes that of the comparison below the late-entry table.
+
 The figures of the built estimate (B = 16) against the per-tone estimate
 that it replaces are given below, for the same sites.
 
@@ -344,12 +377,66 @@ residual offset
 
 The last case is a limit of the search rather than of the estimate. Its 47
 wrong PCIs are all -6 dB sectors, and the model loses more with a perfect
-estimate of each sector's channel (69 of 600 in a run of the same kind). The half turn also bounds the timing within a
-candidate. A candidate takes one peak for all its N_ID_2, and an entry whose
-own peak lies up to 4 samples after it is followed like a second path. At 5
-samples 15 of 100 such entries, 1 dB below the candidate's peak, get a wrong
-PCI, and from 6 samples nearly all, where the per-tone estimate found them
-up to the end of the cyclic prefix.
+estimate of each sector's channel (69 of 600 in a run of the same kind).
+
+The half turn also bounds the timing of an entry against the window. An
+entry whose own peak lies t samples from the window's end turns by t B /
+128 of a turn over a block, so with one window for every entry of a
+candidate, release 1.0 lost entries from 5 samples away. Each distinct
+offset therefore has a job of its own, whose window is rotated to the
+entry's timing (Section 3.2).
+
+The reference model measures this with two cells of different N_ID_2 on one
+candidate, the stronger at 18 dB over noise of 3 units and the other 1 dB
+below it and t samples away, each at a bin centre drawn at random, through
+the partition model (THRESH 0x0140) and the search, 100 draws for each t
+(model run late_entries). The table below gives the wrong PCIs of the weaker
+entry for the release 1.0 model and the present one. Every candidate held
+both entries, and the stronger cell's PCI was right in every draw of the
+present model.
+
+============  ==========  ==========  ==========  ==========
+Offset t      One path,   One path,   Two paths,  Two paths,
+              1.0         1.1         1.0         1.1
+============  ==========  ==========  ==========  ==========
+-15 to -10    570 of 600  0           532 of 600  0
+-9 to -6      368 of 400  0           159 of 400  0
+-5 to -1      11 of 500   0           0           0
+0 to 4        0           0           4 of 500    0
+5             9           0           43          0
+6             73          0           82          0
+7             91          0           83          0
+8             95          0           89          0
+9             97          0           81          0
+10 to 15      578 of 600  0           535 of 600  0
+============  ==========  ==========  ==========  ==========
+
+An entry more than 9 samples late has t - 9 samples of the symbol before
+its PSS in the window, and an early one -t samples of the next symbol.
+Neither cost a PCI in these draws, but neither is exact.
+
+The co-sited rows of the estimate tables above are unchanged, because the
+sectors of a site peak within 2 samples of each other and form a single job
+(Section 3.4). Through the
+partition model, with candidates formed from its detections rather than
+given, 200 sites for each case (model run site_table) gave the figures
+below for both models. A sector missing from its candidate, which the
+partition did not detect at THRESH 0x0140, is counted apart.
+
+===================================  ===============  ===============  ========
+Case                                 Release 1.0      Release 1.1      Missing
+===================================  ===============  ===============  ========
+One path, 0, -3 and -6 dB            0, 1.33          0, 1.33          0
+One path, equal sectors              0, 1.97          0, 1.97          0
+Two paths, 0, -3 and -6 dB           0, 1.05          0, 1.05          117
+Two paths, equal sectors             0, 1.44          0, 1.44          0
+One path, 0, -3 and -6 dB, 5 kHz     0, 1.06          0, 1.06          0
+residual offset
+Two paths, 0, -3 and -6 dB, 5 kHz    10, 0.78         10, 0.78         122
+residual offset
+One path, equal, sectors 0, 2 and    7, 0.82          0, 1.50          0
+4 samples late
+===================================  ===============  ===============  ========
 
 Each of the 28 lanes holds one m1 shift. It adds or subtracts every tone into
 a real and an imaginary accumulator of 21 bits, the sign coming from sequence
@@ -368,11 +455,22 @@ round a tail of 28 tones completes the staggered windows.
 ----------------------
 
 The scheduler serves the channels that present a candidate in round-robin
-order. It handles a candidate as one job for each distinct bin among its
-N_ID_2 entries, in the order of the lowest N_ID_2 that each bin serves. For
-each job it fetches the slot into pair A, transforms both symbols with the
-rotation of that bin and searches once for each N_ID_2 on the bin, in
-ascending order. The slot is released as soon as the fetch of its last job is
+order. It handles a candidate as one or more jobs. The lowest N_ID_2 not yet
+served leads a job at its own bin and offset, and each other N_ID_2 not yet
+served, with the same bin and an offset within 2 samples of the lead's,
+joins it. For each job it fetches the slot into pair A at the lead's offset,
+transforms both symbols with the rotation of its bin and searches once for
+each N_ID_2 of the job, in ascending order.
+
+An entry 2 samples from its job's offset turns by a quarter of a turn
+across a block, which the block estimate follows as it follows the second
+path of Section 3.3. The spread keeps the sectors of one site, whose peaks
+fall on neighbouring samples when their timing lies between two samples,
+in one job. Over 200 sites of three equal sectors whose timing lies half
+way between two samples (model run site_table), a job for each distinct
+offset gave two jobs at 185 sites and three at 13, 980 cycles each beyond
+the first, with no PCI gained. With the spread of 2 they took 1.07 jobs a
+site, as in release 1.0, where only a second bin adds a job. The slot is released as soon as the fetch of its last job is
 complete, while the transforms and searches go on. One SSS report is sent for
 each search.
 
@@ -392,9 +490,9 @@ Total                                                                2,539
 
 The top testbench measures the same interval (bench figure sss_cycles, top
 bench run test=workload). Each further N_ID_2 of a co-sited candidate adds
-one search and its hand-over, 1,555 cycles. Each further distinct bin adds a
-job with its own two transforms, and its fetch overlaps the search before
-it.
+one search and its hand-over, 1,555 cycles. Each further distinct bin or
+offset adds a job with its own two transforms, and its fetch overlaps the
+search before it.
 
 A candidate that reaches an idle engine also waits for its copy into the
 queue and for its fetch. Its first SSS beat is taken 2,836 cycles after the
