@@ -50,3 +50,9 @@ clock_4,cse_channel,final,0.248,0.000,0.095,30,0,788433,47403,clock pricing of c
 clock_4,ocalyn_cse,final,0.274,0.000,0.102,699,0,567247,33666,as above; sign-off setup +0.299 hold +0.120; delay 500 of 500 at both levels; every stage margin held
 release_1_0,cse_channel,final,0.248,0.000,0.095,30,0,788433,47403,make signoff from a clean clone of aa92d45; SIGNOFF PASS; sign-off setup +0.276 hold +0.109
 release_1_0,ocalyn_cse,final,0.189,0.000,0.084,1348,0,711060,42015,equalizer's channel estimate (W1); global route left no edge short of tracks; SIGNOFF PASS; sign-off setup +0.200 hold +0.102; flat timing setup +0.149 hold +0.084
+eco_first,ocalyn_cse,global_route,,,,10155,,,,late-entry change with its first placement; 623 gcell edges short of tracks; global route failed (runs record eco_late_entries)
+eco_stack_side,ocalyn_cse,global_route,,,,9487,,,,cells beside the tone-memory stack held to 30%; 1795 edges short; global route failed
+eco_memory_south,ocalyn_cse,global_route,,,,9563,,,,lowest tone memory turned to face south; 536 edges short; global route failed
+eco_metal2,ocalyn_cse,global_route,,,,7017,,,,Metal2 global-route adjustment 0.50 in place of 0.65; 694 edges short; global route failed
+eco_late_entries,cse_channel,final,0.263,0.000,0.091,43,0,795814,48657,late-entry change (cand_data 48 bits); netlist at 61.7% of the frozen outline; sign-off setup +0.282 hold +0.100
+eco_late_entries,ocalyn_cse,final,0.170,0.000,0.098,3779,0,724479,43060,late-entry change with each partition's output registers kept within 80 um of its pins; no edge short of tracks
