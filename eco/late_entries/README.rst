@@ -44,7 +44,7 @@ a ``[frozen]`` table whose start is the level's release 1.0 layout, which
 its outline, since its ports and pins change. The top keeps its ports, pins,
 pin order and outline. The top also holds the change's own targets: the
 bench figures sss_cycles within 2,600 and pss_latency_cycles within 52, and
-late_entries_found of 8 or more, the entries away from their candidate's
+late_entries_found of 9 or more, the entries away from their candidate's
 peak that the case late_entries requires with their own PCI.
 
 3 Commands

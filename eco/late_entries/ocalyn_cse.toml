@@ -134,4 +134,4 @@ max    = 52
 # found with its own PCI
 [[goal]]
 figure = "bench_late_entries_found"
-min    = 8
+min    = 9

@@ -13,7 +13,7 @@ cse_channel,setup_slack_ns,0.282467
 cse_channel,synth_cells,40551
 cse_channel,timed_endpoints,29519
 cse_channel,wire_length_um,2.15517e+06
-ocalyn_cse,bench_late_entries_found,8
+ocalyn_cse,bench_late_entries_found,9
 ocalyn_cse,bench_pss_latency_cycles,43
 ocalyn_cse,bench_sss_cycles,2539
 ocalyn_cse,bench_sss_idle_latency_cycles,2836
