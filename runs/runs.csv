@@ -56,3 +56,5 @@ eco_memory_south,ocalyn_cse,global_route,,,,9563,,,,lowest tone memory turned to
 eco_metal2,ocalyn_cse,global_route,,,,7017,,,,Metal2 global-route adjustment 0.50 in place of 0.65; 694 edges short; global route failed
 eco_late_entries,cse_channel,final,0.263,0.000,0.091,43,0,795814,48657,late-entry change (cand_data 48 bits); netlist at 61.7% of the frozen outline; sign-off setup +0.282 hold +0.100
 eco_late_entries,ocalyn_cse,final,0.170,0.000,0.098,3779,0,724479,43060,late-entry change with each partition's output registers kept within 80 um of its pins; no edge short of tracks
+release_1_1,cse_channel,final,0.263,0.000,0.091,43,0,795814,48657,make signoff from a clean clone of d220c1b (release 1.1 in the patched copy); SIGNOFF PASS; sign-off setup +0.282 hold +0.100
+release_1_1,ocalyn_cse,final,0.170,0.000,0.098,3779,0,724479,43060,late-entry change; SIGNOFF PASS; sign-off setup +0.199 hold +0.116; flat timing setup +0.170 hold +0.074; delay 499 of 500 at both levels
