@@ -14,16 +14,16 @@ hardened ``cse_channel`` partitions, twelve SRAMs and the top's own logic.
 Its west edge is turned toward the digital front end (DFE), and it reports to
 the scanner's processor over AXI4-Stream from its east edge. The outline was
 fixed at RTL freeze and is given below as the sign-off of the release run
-at commit aa92d45 (run release_1_0) measured it.
+of release 1.1 at commit d220c1b (run release_1_1) measured it.
 
 ===================  ================================  ==================
 Item                 Value                             Run
 ===================  ================================  ==================
-Block outline        2,936.64 x 2,351.16 µm,           release_1_0
+Block outline        2,936.64 x 2,351.16 µm,           release_1_1
                      6.905 mm², aspect ratio 1.25
-Partition outline    2,355.84 x 567.00 µm, four        release_1_0
+Partition outline    2,355.84 x 567.00 µm, four        release_1_1
                      stacked on the west edge
-Placed cells         42,015 in the top, 47,403 in      release_1_0
+Placed cells         43,060 in the top, 48,657 in      release_1_1
                      each partition
 ===================  ================================  ==================
 
@@ -121,17 +121,17 @@ rule does not apply between them.
 The specification's limit of 3% static IR drop per rail is shared as 2.0% in
 a partition and 1.0% at the top. The drops measured by sign-off, from the
 block's supply pins to every cell with ideal supplies at the pins, are given
-below. Together they use 0.26% of the rail, so the chip grid may drop up to
-2.74% (33 mV) between its supply and the block's pins while every cell stays
+below. Together they use 0.28% of the rail, so the chip grid may drop up to
+2.72% (32 mV) between its supply and the block's pins while every cell stays
 within 3%.
 
 ===================  ================  =======  ==========================
 Figure               Value             Limit    Run
 ===================  ================  =======  ==========================
-Drop in a partition  0.108% (1.3 mV)   2.0%     release_1_0, sign-off
-Drop at the top      0.154% (1.8 mV)   1.0%     release_1_0, sign-off
-Both levels          0.262% (3.1 mV)   3%
-Power, typical       305.7 mW          none     release_1_0, sign-off,
+Drop in a partition  0.114% (1.4 mV)   2.0%     release_1_1, sign-off
+Drop at the top      0.164% (2.0 mV)   1.0%     release_1_1, sign-off
+Both levels          0.278% (3.3 mV)   3%
+Power, typical       307.7 mW          none     release_1_1, sign-off,
                                                 its own workload
 ===================  ================  =======  ==========================
 
@@ -150,20 +150,20 @@ The typical corner is timed by sign-off only.
 =========  ===============  ============  ==================
 Clock      Corner           Mean arrival  Port registers
 =========  ===============  ============  ==================
-``clk``    slow_1p08V_125C  2.369 ns      2.316 to 2.416 ns
-``clk``    typ_1p20V_25C    1.461 ns
-``clk``    fast_1p32V_m40C  0.949 ns      0.921 to 0.990 ns
-ring_clk   slow_1p08V_125C  1.341 ns      1.337 to 1.373 ns
-ring_clk   typ_1p20V_25C    0.827 ns
-ring_clk   fast_1p32V_m40C  0.541 ns      0.536 to 0.561 ns
+``clk``    slow_1p08V_125C  2.402 ns      2.353 to 2.456 ns
+``clk``    typ_1p20V_25C    1.480 ns
+``clk``    fast_1p32V_m40C  0.955 ns      0.929 to 0.997 ns
+ring_clk   slow_1p08V_125C  1.245 ns      1.241 to 1.242 ns
+ring_clk   typ_1p20V_25C    0.775 ns
+ring_clk   fast_1p32V_m40C  0.509 ns      0.501 to 0.513 ns
 =========  ===============  ============  ==================
 
 The mean arrivals are those of the top's sign-off and the port registers'
 range is that of flat timing of both netlists, both in the release run at
-commit aa92d45. At the slow corner the top's sign-off, which times the
+commit d220c1b. At the slow corner the top's sign-off, which times the
 partitions through their views, puts the registers on the block's ports
-within 0.048 ns of the mean arrival, and the skew over all of the top's
-registers at 0.171 ns. The port budgets count from the mean arrival,
+within 0.034 ns of the mean arrival, and the skew over all of the top's
+registers at 0.159 ns. The port budgets count from the mean arrival,
 not from the clock pin. The chip's clock tree should therefore deliver
 ``clk`` to the DFE and to the report receiver one mean insertion delay after
 it reaches the block's ``clk`` pin. A clock that reaches the DFE or the
@@ -291,8 +291,8 @@ no metal or Activ fill, and timing was signed off without fill. The kit's
 density rules are judged over the whole die and in every window of 800 x 800
 µm, and the kit's deck places 35 such windows over the block's outline
 alone. The deck was run alone on the block's unfilled GDS of run margins_2,
-an earlier layout of the same outline, and was not run again on the release
-layout (run release_1_0). Its densities are given below with the
+an earlier layout of the same outline, and was not run again on the layouts
+of releases 1.0 and 1.1 (runs release_1_0 and release_1_1). Its densities are given below with the
 rules that apply.
 
 ==========  ========  ============================  =============  ================
@@ -326,10 +326,10 @@ marker. Fill on TopMetal2 between the block's straps keeps the TM2.bR
 spacing wherever a fill shape is wider than 5 µm.
 
 Fill adds coupling capacitance to every signal wire, which the sign-off
-timing did not include. The block's smallest slack is +0.200 ns for setup at
-the slow corner and +0.102 ns for hold at the fast corner, both at the top
-on the paths of a tone memory's SRAM (release run at commit aa92d45). In a
-partition they are +0.276 ns and +0.109 ns. After fill the block must be
+timing did not include. The block's smallest slack is +0.199 ns for setup at
+the slow corner and +0.116 ns for hold at the fast corner, both at the top
+(release run at commit d220c1b). In a partition they are +0.282 ns and
++0.100 ns. After fill the block must be
 extracted again with its fill and timed at both corners.
 
 10 Test
@@ -354,25 +354,25 @@ Item                            Figure                                      Run
 Density                         no fill in the layouts; the block alone     kit's density deck
                                 fails M1.j to M5.j, TM1.c, TM2.c and        on the layout of
                                 M2Fil.h to M5Fil.h (Section 9)              margins_2
-Late entries of a candidate     an N_ID_2 whose own peak lies 5 or more     reference model,
-                                samples after its candidate's peak gets a   100 draws at each
-                                wrong PCI: 15 of 100 at 5 samples, 94 of    offset
-                                100 at 6 (Design Review, W4)
 Weak co-sited sector            a sector 6 dB below the strongest of its    reference model
                                 site is not detected at the THRESH floor
                                 of 0x0200 (Design Review, W5)
-Wire capacitance estimate       50.5% (partition) and 43.3% (top) of nets   make rc-report in
-after global route              of 100 µm or more within 10% of             release_1_0
+Weak sector through two paths   a sector 6 dB below the strongest of its    reference model run
+                                site, through two paths, is missing from    site_table
+                                the candidate at 117 of 200 sites at
+                                THRESH 0x0140 (Design Review, W6)
+Wire capacitance estimate       51.0% (partition) and 46.8% (top) of nets   make rc-report in
+after global route              of 100 µm or more within 10% of             release_1_1
                                 extraction, against 90%
+Path delay estimate after       499 of the 500 worst setup paths within 5%  make rc-report in
+global route                    at each level, against 500                  release_1_1
 Stage setup margins             held at placement, global route and         make rc-report in
-                                detailed route; after the clock tree the    release_1_0
-                                top's ``rpt_tdata[57]`` exceeded its
-                                sign-off slack by 0.203 ns against a
+                                detailed route; after the clock tree the    release_1_1
+                                top's ``rpt_tdata[28]`` exceeded its
+                                sign-off slack by 0.331 ns against a
                                 margin of 0.17 ns; no endpoint that met a
                                 margin failed at sign-off
 ==============================  ==========================================  ======================
 
-The last two items concern the flow's estimates and not the signed-off
-layout, whose timing is judged on extracted wires. The wire delay estimate
-after global route is no longer open, since 500 of the 500 worst paths of
-each level lie within 5% of their extracted delay in the same report.
+The last three items concern the flow's estimates and not the signed-off
+layout, whose timing is judged on extracted wires.
