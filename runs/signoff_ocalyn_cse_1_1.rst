@@ -14,13 +14,13 @@ the same GDS and RTL, and gave SIGNOFF PASS. Its configuration is
 19 recorded figures with ``eco/late_entries/signoff.csv`` and all matched,
 and the frozen check compared the layout with release 1.0's. The lock check
 is not applicable in the copy, and ``make signoff`` ran it on the checkout,
-where it passed. The verdict lines are given below, with the notes on the
-mutants, the kit's extra rules, and the figures line.
+where it passed. The verdict lines are given below, but for the lock
+check's, with the notes on the mutants, the kit's extra rules, and the
+figures line.
 
 .. code-block:: text
 
    N/A   rebuilt      no [[rebuilt]] view is listed
-   N/A   lock         there is no ../shared/lock, so nothing was compared
    PASS  design       14 of 14 items passed, 2 s
    PASS  size         2 of 2 items passed, 6 s
    PASS  placement    3 of 3 items passed, 14 s
