@@ -5,9 +5,6 @@
 LEVELS      := cse_channel ocalyn_cse
 BUILD       := build
 
-# Release 1.1 is release 1.0 with this change, kept in eco/ (flow/eco.mk).
-# ECO= builds and signs off the tree as it stands, release 1.0 here.
-ECO         ?= late_entries
 KIT         := $(BUILD)/kit
 SIGNOFF_OUT ?= $(BUILD)/signoff
 
@@ -141,25 +138,12 @@ flow-results: layout
 # Release
 # ----------------------------------------------------------------------------
 
-# With a change in eco/, the release is the patched copy. Its sign-off
-# compares each level with the frozen layout, which is built here first.
-# The copy holds the same limits files, which are compared with the locked
-# ones here. Continuous integration checks the copy alone, whose own checks
-# need no frozen layout.
-ifeq ($(ECO),)
 signoff: signoff-levels
 check: check-levels
 handoff: handoff-levels
-else
+
+# Earlier releases, built from their commits under the build folder
 include flow/eco.mk
-signoff: check-kit
-	signoff run signoff/cse_channel.toml --only lock --out $(SIGNOFF_OUT)/lock
-	$(MAKE) layout
-	$(MAKE) eco-signoff
-check: check-kit
-	$(MAKE) eco-check
-handoff: eco-handoff
-endif
 
 clean:
-	rm -rf $(BUILD)/kit $(BUILD)/synth $(BUILD)/signoff $(BUILD)/eco
+	rm -rf $(BUILD)/kit $(BUILD)/synth $(BUILD)/signoff $(BUILD)/release

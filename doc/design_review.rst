@@ -288,8 +288,9 @@ ID   Severity  Failing case                              Fix or status          
 L1   medium    A tree that holds the change in place     Fixed. The sources of release 1.0 stay    make signoff from a clean
                and also names the change as a patch      in the tree, and the change is the patch  checkout (run release_1_1),
                builds release 1.1 twice and compares it  in eco/late_entries, which make applies   and continuous integration,
-               with itself, and without the patch no     to a copy.                                which builds the copy.
-               target builds.
+               with itself, and without the patch no     to a copy. Release 1.2 folds the change   which builds the copy.
+               target builds.                            into the tree, and 1.1 builds from its
+                                                         commit.
 L2   medium    Sectors of one site whose timing lies     Fixed. An entry within 2 samples of the   reference model run
                between two samples peak on neighbouring  lead's offset joins the lead's job        site_table, case of timing
                samples, so a job for each offset gave    (Ocalyn-CSE Design Specification,         between samples. Top bench,

@@ -80,6 +80,42 @@ foreach pattern $port_registers {
   guide [string trim $pattern *_] $box $registers
 }
 
+# The registers at each partition's outputs stay beside that partition's
+# own pins, as the top's port registers do at the die's edge.
+if {[info exists partition_outputs]} {
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $partition_master} {
+      continue
+    }
+    set registers {}
+    set pins {}
+    foreach iterm [$inst getITerms] {
+      set name [[$iterm getMTerm] getName]
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      foreach pattern $partition_outputs {
+        if {[string match $pattern $name]} {
+          lappend registers {*}[port_flops [$iterm getNet]]
+          lappend pins [$iterm getBBox]
+          break
+        }
+      }
+    }
+    set registers [lsort -unique $registers]
+    if {$registers eq ""} {
+      error "no registers at the outputs of [$inst getName]"
+    }
+    set depth [dbu $partition_output_depth]
+    set y0 [tcl::mathfunc::min {*}[lmap pin $pins {$pin yMin}]]
+    set y1 [tcl::mathfunc::max {*}[lmap pin $pins {$pin yMax}]]
+    set x1 [tcl::mathfunc::max {*}[lmap pin $pins {$pin xMax}]]
+    set box [list $x1 [expr {max([$core yMin], $y0 - $depth)}] \
+      [expr {min([$core xMax], $x1 + $depth)}] [expr {min([$core yMax], $y1 + $depth)}]]
+    guide [$inst getName]_outputs $box $registers
+  }
+}
+
 global_placement -density $place_density
 
 save_stage global_place

@@ -129,6 +129,11 @@ set scan_sink           {pin u_chan0 scan_in}
 # input registers at the south pins. The ring leaves from u_chan3.
 set port_registers      {rpt_* ring_in_*}
 set port_depth          40.0
+
+# The registers of each partition's outputs (cse_chan_if) stay within this
+# distance east of, and above or below, that partition's pins.
+set partition_outputs       {pss_* cand_* fetch_valid fetch_data*}
+set partition_output_depth  80.0
 set place_density       0.70
 set worst_paths         20
 

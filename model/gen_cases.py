@@ -49,6 +49,7 @@ class ChannelPlan:
     tunes: list = field(default_factory=list)
     levels: list = None
     blocked: list = field(default_factory=list)
+    entries: list = field(default_factory=list)
 
 
 @dataclass
@@ -374,8 +375,55 @@ def site_paths():
     return site("site_paths", 13, TWO_PATHS, tunes=([weakest(2)], [weakest(0)]))
 
 
+def late_entries():
+    # Each candidate merges N_ID_2 entries whose own peaks lie away from the
+    # peak p of its strongest cell, 1 dB above them. Channel 0 holds entries
+    # 6 and 9 samples late, channel 1 one 5 samples early and one late in the
+    # bin of the peak, and channel 3 an early and a late one. Channel 2 holds
+    # all three in one bin at p, p + 3 and p + 2, so N_ID_2 2 joins the job of
+    # N_ID_2 0 and N_ID_2 1 gets its own (sent 0, 2 and 1, where exact
+    # offsets would give 0, 1 and 2). The entries away from p cover every
+    # bin and odd and even offsets.
+    #
+    # Channel 0 then holds a candidate at 720 with a single job at +1, which
+    # is fetched while the copy of the one at 861 runs. The copy starts 123
+    # cycles after that fetch at 41 cycles a sample, so the fetch's last
+    # word waits for a gap in the copy's writes, and the slot is released
+    # only after that word. The length is picked for a noise draw that keeps
+    # every peak of the candidates at 170.
+    threshold = commit([(0x01, SITE_THRESH & 0xFF), (0x02, SITE_THRESH >> 8)])
+    peak = 170
+    plans = [
+        ([Cell(3 * 41, peak, -5e3, 18.0), Cell(3 * 207 + 1, peak + 6, -15e3, 17.0),
+          Cell(3 * 318 + 2, peak + 9, 5e3, 17.0)], (0, 6, 9)),
+        ([Cell(3 * 96, peak - 5, -5e3, 17.0), Cell(3 * 5 + 1, peak, 15e3, 18.0),
+          Cell(3 * 262 + 2, peak + 7, 15e3, 17.0)], (-5, 0, 7)),
+        ([Cell(3 * 170, peak, -5e3, 18.0), Cell(3 * 333 + 1, peak + 3, -5e3, 17.0),
+          Cell(3 * 88 + 2, peak + 2, -5e3, 17.0)], (0, 3, 2)),
+        ([Cell(3 * 129, peak + 9, 15e3, 17.0), Cell(3 * 301 + 1, peak - 6, 5e3, 17.0),
+          Cell(3 * 14 + 2, peak, -15e3, 18.0)], (9, -6, 0)),
+    ]
+    case = CasePlan("late_entries", 14, 1284, [
+        ChannelPlan(cells, noise_rms=3.0, writes=threshold, entries=[(peak, offsets)])
+        for cells, offsets in plans
+    ])
+
+    # The later cells send no PBCH-like symbols, so that no burst overlaps another
+    fetched = 720
+    copied = 861
+    later = [Cell(3 * 75, fetched + 1, -5e3, 17.0), Cell(3 * 180 + 1, fetched, -5e3, 18.0),
+             Cell(3 * 233 + 2, copied, 5e3, 18.0)]
+    for cell in later:
+        cell.pbch = False
+    gapped = case.channels[0]
+    gapped.cells += later
+    gapped.entries.append((fetched, (1, 0, 0)))
+    gapped.fills_queue = True
+    return case
+
+
 CASES = [basic, cosited, offset380, burst, workload, noise, windows, clamp, dense, agc, queue, site_flat,
-         site_paths]
+         site_paths, late_entries]
 
 
 # Generation
@@ -451,10 +499,10 @@ def channel_samples(plan, length, rng, seed):
     return channel.quantize(signal)
 
 
-def expected_metric(pss, sss, result):
-    """The winner's metric as the design reports it, from the model's search."""
+def expected_metric(pss, sss, candidate, result):
+    """The winner's metric as the design reports it, from the search of its job."""
     nid1, nid2 = divmod(result.pci, 3)
-    return top.design_metric(pss, sss, result.bin_index, nid2, nid1)
+    return top.design_metric(pss, sss, result.bin_index, nid2, nid1, top.job_offset(candidate, nid2))
 
 
 def simulate_channel(case, c, plan, search=True):
@@ -467,9 +515,9 @@ def simulate_channel(case, c, plan, search=True):
     if case.search and search:
         for candidate in result.candidates:
             pss_window, sss_window = partition.symbol_windows(real, imag, candidate, registers.sss_offset)
-            found = top.candidate_results(candidate, pss_window, sss_window)
+            found = sorted(top.candidate_results(candidate, pss_window, sss_window), key=lambda s: s.pci % 3)
             sss += found
-            metrics += [expected_metric(pss_window, sss_window, s) for s in found]
+            metrics += [expected_metric(pss_window, sss_window, candidate, s) for s in found]
     return dict(real=real, imag=imag, registers=registers, result=result, sss=sss, metrics=metrics)
 
 
@@ -541,7 +589,7 @@ def check(case, outcome):
             if cell.peak in plan.dropped_peaks:
                 if not any(d.peak == cell.peak for d in result.dropped):
                     problems.append(f"channel {c}: candidate {cell.peak} not dropped")
-            elif case.search and not any(abs(s.peak - cell.peak) < nr_sync.CP_LENGTH and s.pci == cell.pci
+            elif case.search and not any(abs(s.peak - cell.peak) <= nr_sync.CP_LENGTH and s.pci == cell.pci
                                          for s in o["sss"]):
                 problems.append(f"channel {c}: PCI {cell.pci} at {cell.peak} not found by the SSS search")
         arrivals = [cell.peak + delay for cell in cells for delay, _ in cell.paths]
@@ -549,10 +597,15 @@ def check(case, outcome):
             if not any(abs(report.index - arrival) <= 1 for arrival in arrivals):
                 problems.append(f"channel {c}: report at {report.index} away from every cell")
         for s in o["sss"]:
-            if not any(abs(s.peak - peak) < nr_sync.CP_LENGTH and s.pci == pci for peak, pci in planted):
+            if not any(abs(s.peak - peak) <= nr_sync.CP_LENGTH and s.pci == pci for peak, pci in planted):
                 problems.append(f"channel {c}: SSS result PCI {s.pci} at {s.peak} is no planted cell")
             if s.margin < plan.margin_min:
                 problems.append(f"channel {c}: SSS margin {s.margin:.2f} for PCI {s.pci}")
+        for peak, offsets in plan.entries:
+            candidate = next((k for k in result.candidates if k.peak == peak), None)
+            if candidate is None or candidate.offsets != offsets:
+                problems.append(f"channel {c}: candidate at {peak} has offsets "
+                                f"{None if candidate is None else candidate.offsets}, planned {offsets}")
         if case.search and len(result.dropped) != len(plan.dropped_peaks):
             problems.append(f"channel {c}: {len(result.dropped)} drops")
         copies = [k.copied for k in result.candidates]
@@ -590,7 +643,7 @@ def write_case(root, case, outcome):
         write_hex(os.path.join(folder, f"ch{c}_metric.hex"),
                   header(case, f"channel {c} expected metric of each SSS result"), o["metrics"], 6)
         write_hex(os.path.join(folder, f"ch{c}_cand.hex"),
-                  header(case, f"channel {c} candidates, cand_data"), [k.encode() for k in result.candidates], 9)
+                  header(case, f"channel {c} candidates, cand_data"), [k.encode() for k in result.candidates], 12)
         write_hex(os.path.join(folder, f"ch{c}_gain.hex"),
                   header(case, f"channel {c} gain word after each AGC block"), result.gains, 2)
         counts["pss"].append(len(result.reports))

@@ -99,12 +99,14 @@ class Candidate:
     bins: tuple
     formed: int
     copied: int = -1
+    offsets: tuple = (0, 0, 0)
 
     def encode(self):
         word = (self.peak & INDEX_MASK) << 9 | self.mask << 6
         for nid2 in range(3):
             if self.mask >> nid2 & 1:
                 word |= self.bins[nid2] << (2 * nid2)
+                word |= (self.offsets[nid2] & 0x1F) << (33 + 5 * nid2)
         return word
 
     def nid2_list(self):
@@ -201,7 +203,8 @@ def reports_and_candidates(best_bin, best, detected, sss_offset, result):
             peak = min(entry[2] for entry in entries if entry[0] == largest)
             mask = sum(1 << i for i in range(3) if kept[i] is not None)
             bins = tuple(kept[i][1] if kept[i] is not None else 0 for i in range(3))
-            candidate = Candidate(peak, mask, bins, formed=n)
+            offsets = tuple(kept[i][2] - peak if kept[i] is not None else 0 for i in range(3))
+            candidate = Candidate(peak, mask, bins, formed=n, offsets=offsets)
             if len(pending) >= PENDING_LIMIT:
                 result.dropped.append(candidate)
             else:

@@ -163,8 +163,8 @@ def test_report_encoding():
     assert word & 0x3FF == 2 << 8 | 255
     assert word >> 10 & 0x3FF == 0
     assert word >> 20 & 0x3FF == 3 << 8 | 3
-    candidate = partition.Candidate(0xABCDEF, 0b011, (1, 3, 2), formed=0)
-    assert candidate.encode() == 0xABCDEF << 9 | 0b011 << 6 | 3 << 2 | 1
+    candidate = partition.Candidate(0xABCDEF, 0b011, (1, 3, 2), formed=0, offsets=(-3, 9, 5))
+    assert candidate.encode() == 9 << 38 | 0b11101 << 33 | 0xABCDEF << 9 | 0b011 << 6 | 3 << 2 | 1
 
 
 def detections(length, events):
@@ -267,6 +267,71 @@ def test_cases_are_current():
                         assert fresh.read() == stored.read(), f"{case}/{name}"
 
 
+def read_case_words(case, name):
+    with open(os.path.join(ROOT, "tests", "cases", case, name)) as handle:
+        return [int(line, 16) for line in handle if not line.startswith("//")]
+
+
+def decoded_candidate(word):
+    mask = word >> 6 & 7
+    bins = tuple(word >> (2 * nid2) & 3 for nid2 in range(3))
+    offsets = tuple((word >> (33 + 5 * nid2) & 0x1F) - (32 if word >> (37 + 5 * nid2) & 1 else 0)
+                    for nid2 in range(3))
+    return partition.Candidate(word >> 9 & 0xFFFFFF, mask, bins, formed=0, offsets=offsets)
+
+
+def exact_jobs(candidate):
+    """Beat order if only entries of equal bin and offset shared a job."""
+    order = []
+    for lead in candidate.nid2_list():
+        key = (candidate.bins[lead], candidate.offsets[lead])
+        if lead not in order:
+            order += [nid2 for nid2 in candidate.nid2_list()
+                      if (candidate.bins[nid2], candidate.offsets[nid2]) == key]
+    return order
+
+
+def test_late_entries_case():
+    # Entries away from their peak in every bin, odd and even, early and
+    # late, and one bin of one candidate holding an entry that joins the
+    # lead's job within the spread and one that leads its own
+    entries = []
+    spread = 0
+    for c in range(4):
+        for word in read_case_words("late_entries", f"ch{c}_cand.hex"):
+            candidate = decoded_candidate(word)
+            entries += [(candidate.bins[nid2], candidate.offsets[nid2]) for nid2 in candidate.nid2_list()
+                        if candidate.offsets[nid2]]
+            jobs = top.candidate_jobs(candidate)
+            order = [nid2 for _, _, members in jobs for nid2 in members]
+            for bin_index, offset, members in jobs:
+                near = [n for n in members if 0 < abs(candidate.offsets[n] - offset) <= top.JOB_SPREAD]
+                far = [n for n in candidate.nid2_list() if candidate.bins[n] == bin_index
+                       and abs(candidate.offsets[n] - offset) > top.JOB_SPREAD]
+                if near and far and order != exact_jobs(candidate):
+                    spread += 1
+    offsets = {offset for _, offset in entries}
+    assert {bin_index for bin_index, _ in entries} == {0, 1, 2, 3}
+    assert {6, 9} <= offsets and min(offsets) < 0
+    assert any(offset % 2 for offset in offsets) and any(offset % 2 == 0 for offset in offsets)
+    assert spread >= 1
+
+    # Every planted PCI has its own SSS line
+    for c, plan in enumerate(gen_cases.late_entries().channels):
+        lines = read_case_words("late_entries", f"ch{c}_sss.hex")
+        assert sorted(line >> 2 & 0x3FF for line in lines) == sorted(cell.pci for cell in plan.cells), c
+
+
+def test_late_entries_gapped_fetch():
+    # The candidate at 720 is one job at an odd offset, and the next one of
+    # its channel is copied while the top fetches it
+    candidates = [decoded_candidate(word) for word in read_case_words("late_entries", "ch0_cand.hex")]
+    peaks = [candidate.peak for candidate in candidates]
+    assert peaks == [170, 720, 861]
+    jobs = top.candidate_jobs(candidates[1])
+    assert len(jobs) == 1 and jobs[0][1] % 2 == 1
+
+
 # SSS search
 
 def test_sss_search_at_each_bin():
@@ -351,6 +416,52 @@ def test_cosited_sites_with_timing_spread():
         for seed in range(6):
             cells, results = site_results((0, 0, 0), paths, 100 + seed, delays=(0, 1, 2))
             assert [r.pci for r in results] == [cell.pci for cell in cells], (paths, seed)
+
+
+def test_rotated_window_is_the_entry_symbol():
+    # A cell whose peak lies t samples after the window's end, within the
+    # cyclic prefix: the rotated window equals the cell's own window, up to
+    # the rounding of the moved samples (the signal's RMS is some 140 units)
+    rng = np.random.default_rng(14)
+    for bin_index, frequency in enumerate(nr_sync.BIN_OFFSETS_HZ):
+        for offset in (1, 4, 9):
+            cell = channel.Cell(301, 300 + offset, frequency, 100.0)
+            signal = channel.received(1000, [cell], 0.001, rng)
+            window = signal[300 - 127:301]
+            own = signal[300 + offset - 127:301 + offset]
+            moved = top.rotated_window(window, bin_index, offset)
+            k = np.arange(nr_sync.FFT_SIZE)
+            turn = np.exp(-2j * np.pi * frequency * k / nr_sync.SAMPLE_RATE)
+            ratio = (moved * turn) / (own * turn)
+            assert np.std(ratio) < 0.005 * np.mean(np.abs(ratio)), (bin_index, offset)
+
+
+def test_jobs_by_bin_and_offset():
+    candidate = partition.Candidate(300, 0b111, (2, 2, 1), formed=0, offsets=(0, 6, 0))
+    assert top.candidate_jobs(candidate) == [(2, 0, [0]), (2, 6, [1]), (1, 0, [2])]
+    candidate = partition.Candidate(300, 0b101, (3, 0, 3), formed=0, offsets=(-2, 4, -2))
+    assert top.candidate_jobs(candidate) == [(3, -2, [0, 2])]
+    # Within two samples of the lead's offset an entry joins its job
+    candidate = partition.Candidate(300, 0b111, (1, 1, 1), formed=0, offsets=(0, -1, 2))
+    assert top.candidate_jobs(candidate) == [(1, 0, [0, 1, 2])]
+    candidate = partition.Candidate(300, 0b111, (1, 1, 1), formed=0, offsets=(1, -2, 3))
+    assert top.candidate_jobs(candidate) == [(1, 1, [0, 2]), (1, -2, [1])]
+    assert top.job_offset(candidate, 2) == 1
+
+
+def test_late_entry_found():
+    # Two cells 9 samples apart, 1 dB apart, on one candidate, whichever
+    # gives its peak
+    for seed in range(4):
+        rng = np.random.default_rng(200 + seed)
+        cells = [channel.Cell(3 * (17 + seed), 300, 5e3, 18.0),
+                 channel.Cell(3 * (90 + seed) + 2, 309, -15e3, 17.0)]
+        real, imag = channel.quantize(channel.received(1000, cells, 3.0, rng))
+        registers = partition.Registers(ctrl=0x01, thresh=0x0140)
+        candidate, = partition.run(real, imag, registers).candidates
+        assert candidate.offsets[2] - candidate.offsets[0] == 9, candidate
+        pss, sss = partition.symbol_windows(real, imag, candidate, registers.sss_offset)
+        assert [r.pci for r in top.candidate_results(candidate, pss, sss)] == [cell.pci for cell in cells]
 
 
 def test_search_at_wrong_bin():

@@ -81,17 +81,37 @@ def estimate_weights():
     return weights
 
 
-def design_tones(pss, sss, bin_index):
+def rotated_window(window, bin_index, offset):
+    """Window as the transform sees it for an entry offset samples after the peak.
+
+    Point m takes window sample (m + offset) mod 128, so that the entry's own
+    symbol starts at point 0. For a late entry the samples moved across the
+    end are its cyclic prefix, taken 128 samples before the points where the
+    transform derotates them, and the transform's first stage turns them by
+    the bin's rotation over 128 samples. An early entry's moved samples
+    belong to the next symbol and are left as they are.
+    """
+    size = nr_sync.FFT_SIZE
+    points = np.roll(np.asarray(window, dtype=complex), -offset)
+    if offset > 0:
+        turn = np.exp(2j * np.pi * nr_sync.BIN_OFFSETS_HZ[bin_index] * size / nr_sync.SAMPLE_RATE)
+        points[size - offset:] *= turn
+    return points
+
+
+def design_tones(pss, sss, bin_index, offset=0):
     """Tones of both symbols at the design's scale.
 
-    Each symbol is derotated from its own first sample. The fetch scales by
-    64 and the transform halves at each of its 7 stages, so a tone is half
-    the DFT of the raw samples. The rounding inside the transform is left
-    out.
+    Each symbol is rotated to the entry's own timing and derotated from its
+    first point. The fetch scales by 64 and the transform halves at each of
+    its 7 stages, so a tone is half the DFT of the raw samples. The rounding
+    inside the transform is left out.
     """
     k = np.arange(nr_sync.FFT_SIZE)
     turn = np.exp(-2j * np.pi * nr_sync.BIN_OFFSETS_HZ[bin_index] * k / nr_sync.SAMPLE_RATE)
-    return nr_sync.tones_of(pss * turn) / 2, nr_sync.tones_of(sss * turn) / 2
+    pss_points = rotated_window(pss, bin_index, offset)
+    sss_points = rotated_window(sss, bin_index, offset)
+    return nr_sync.tones_of(pss_points * turn) / 2, nr_sync.tones_of(sss_points * turn) / 2
 
 
 def channel_estimate(pss_tones):
@@ -126,9 +146,9 @@ def search(pss_tones, sss_tones, nid2):
     return int(np.argmax(metric)), accumulator
 
 
-def design_metric(pss, sss, bin_index, nid2, nid1):
+def design_metric(pss, sss, bin_index, nid2, nid1, offset=0):
     """Metric of one hypothesis as the design reports it, from the raw symbols."""
-    pss_tones, sss_tones = design_tones(pss, sss, bin_index)
+    pss_tones, sss_tones = design_tones(pss, sss, bin_index, offset)
     accumulator = sss_hypotheses(nid2)[nid1] @ equalized(pss_tones, sss_tones, nid2)
     return min(METRIC_MAX, int(round(abs(accumulator.real) + abs(accumulator.imag))))
 
@@ -149,24 +169,53 @@ def phase_margin(accumulator, winner):
     return margin
 
 
+# Entries whose offsets lie within this many samples of a job's share it
+JOB_SPREAD = 2
+
+
+def candidate_jobs(candidate):
+    """(bin, offset, N_ID_2 list) of each job, in the order of the lowest N_ID_2 that each serves.
+
+    The lowest N_ID_2 not yet served leads a job at its own bin and offset,
+    and every other one with that bin and an offset within JOB_SPREAD of
+    the lead's joins it.
+    """
+    remaining = candidate.nid2_list()
+    jobs = []
+    while remaining:
+        lead = remaining[0]
+        members = [nid2 for nid2 in remaining if candidate.bins[nid2] == candidate.bins[lead]
+                   and abs(candidate.offsets[nid2] - candidate.offsets[lead]) <= JOB_SPREAD]
+        jobs.append((candidate.bins[lead], candidate.offsets[lead], members))
+        remaining = [nid2 for nid2 in remaining if nid2 not in members]
+    return jobs
+
+
+def job_offset(candidate, nid2):
+    """Offset of the job that searches nid2."""
+    return next(offset for _, offset, members in candidate_jobs(candidate) if nid2 in members)
+
+
 def candidate_results(candidate, pss, sss):
-    """One result per N_ID_2 of the candidate, ascending N_ID_2."""
-    tones = {}
+    """One result per N_ID_2 of the candidate, by job and by N_ID_2 within a job."""
     results = []
-    for nid2 in candidate.nid2_list():
-        bin_index = candidate.bins[nid2]
-        if bin_index not in tones:
-            tones[bin_index] = design_tones(pss, sss, bin_index)
-        nid1, accumulator = search(*tones[bin_index], nid2)
-        metric = min(METRIC_MAX, int(round(abs(accumulator[nid1].real) + abs(accumulator[nid1].imag))))
-        margin = phase_margin(accumulator, nid1)
-        results.append(SssResult(candidate.peak, 3 * nid1 + nid2, bin_index, metric, float(margin)))
+    for bin_index, offset, members in candidate_jobs(candidate):
+        tones = design_tones(pss, sss, bin_index, offset)
+        for nid2 in members:
+            results.append(search_result(candidate, tones, nid2, bin_index))
     return results
 
 
+def search_result(candidate, tones, nid2, bin_index):
+    nid1, accumulator = search(*tones, nid2)
+    metric = min(METRIC_MAX, int(round(abs(accumulator[nid1].real) + abs(accumulator[nid1].imag))))
+    margin = phase_margin(accumulator, nid1)
+    return SssResult(candidate.peak, 3 * nid1 + nid2, bin_index, metric, float(margin))
+
+
 def service_cycles(candidate):
-    bins = len({candidate.bins[nid2] for nid2 in candidate.nid2_list()})
-    return FETCH_CYCLES + TRANSFORM_CYCLES * bins + SEARCH_CYCLES * len(candidate.nid2_list())
+    jobs = len(candidate_jobs(candidate))
+    return FETCH_CYCLES + TRANSFORM_CYCLES * jobs + SEARCH_CYCLES * len(candidate.nid2_list())
 
 
 def schedule(channel_candidates, fast=False):

@@ -24,7 +24,7 @@ module cse_channel #(
     output        pss_valid,
     output [56:0] pss_data,
     output        cand_valid,
-    output [32:0] cand_data,
+    output [47:0] cand_data,
     input         fetch_req,
     output        fetch_valid,
     output [31:0] fetch_data,
@@ -230,7 +230,7 @@ module cse_channel #(
     // ------------------------------------------------------------------------
 
     wire        cand_push;
-    wire [32:0] cand_push_data;
+    wire [47:0] cand_push_data;
 
     cse_peak #(
         .LANES (ACTIVE)

@@ -6,6 +6,7 @@ module cse_derotate (
     input             clk,
     input      [2:0]  stage,
     input      [5:0]  exponent,
+    input             moved,
     input      [1:0]  bin,
     output reg [11:0] twiddle_real,
     output reg [11:0] twiddle_imag
@@ -21,6 +22,9 @@ module cse_derotate (
     // Angles are counted in steps of 2 pi / 768, W^e being 6e steps and E
     // being -3, -1, 1 or 3 steps for -15, -5, +5 and +15 kHz. A phase is kept
     // as quadrant and step, 192 quadrant + step.
+    //
+    // A lower input of stage 0 that the fetch moved across the window's end
+    // was taken 128 samples earlier, so it takes E^(64 - 128) = E^-64.
 
     // ------------------------------------------------------------------------
     // Phase of the twiddle
@@ -30,36 +34,40 @@ module cse_derotate (
     reg [7:0] offset_step;
 
     always @(*) begin
-        case ({bin, stage})
-            {2'd0, 3'd0}: {offset_quadrant, offset_step} = {2'd3, 8'd0};
-            {2'd0, 3'd1}: {offset_quadrant, offset_step} = {2'd3, 8'd96};
-            {2'd0, 3'd2}: {offset_quadrant, offset_step} = {2'd3, 8'd144};
-            {2'd0, 3'd3}: {offset_quadrant, offset_step} = {2'd3, 8'd168};
-            {2'd0, 3'd4}: {offset_quadrant, offset_step} = {2'd3, 8'd180};
-            {2'd0, 3'd5}: {offset_quadrant, offset_step} = {2'd3, 8'd186};
-            {2'd0, 3'd6}: {offset_quadrant, offset_step} = {2'd3, 8'd189};
-            {2'd1, 3'd0}: {offset_quadrant, offset_step} = {2'd3, 8'd128};
-            {2'd1, 3'd1}: {offset_quadrant, offset_step} = {2'd3, 8'd160};
-            {2'd1, 3'd2}: {offset_quadrant, offset_step} = {2'd3, 8'd176};
-            {2'd1, 3'd3}: {offset_quadrant, offset_step} = {2'd3, 8'd184};
-            {2'd1, 3'd4}: {offset_quadrant, offset_step} = {2'd3, 8'd188};
-            {2'd1, 3'd5}: {offset_quadrant, offset_step} = {2'd3, 8'd190};
-            {2'd1, 3'd6}: {offset_quadrant, offset_step} = {2'd3, 8'd191};
-            {2'd2, 3'd0}: {offset_quadrant, offset_step} = {2'd0, 8'd64};
-            {2'd2, 3'd1}: {offset_quadrant, offset_step} = {2'd0, 8'd32};
-            {2'd2, 3'd2}: {offset_quadrant, offset_step} = {2'd0, 8'd16};
-            {2'd2, 3'd3}: {offset_quadrant, offset_step} = {2'd0, 8'd8};
-            {2'd2, 3'd4}: {offset_quadrant, offset_step} = {2'd0, 8'd4};
-            {2'd2, 3'd5}: {offset_quadrant, offset_step} = {2'd0, 8'd2};
-            {2'd2, 3'd6}: {offset_quadrant, offset_step} = {2'd0, 8'd1};
-            {2'd3, 3'd0}: {offset_quadrant, offset_step} = {2'd1, 8'd0};
-            {2'd3, 3'd1}: {offset_quadrant, offset_step} = {2'd0, 8'd96};
-            {2'd3, 3'd2}: {offset_quadrant, offset_step} = {2'd0, 8'd48};
-            {2'd3, 3'd3}: {offset_quadrant, offset_step} = {2'd0, 8'd24};
-            {2'd3, 3'd4}: {offset_quadrant, offset_step} = {2'd0, 8'd12};
-            {2'd3, 3'd5}: {offset_quadrant, offset_step} = {2'd0, 8'd6};
-            {2'd3, 3'd6}: {offset_quadrant, offset_step} = {2'd0, 8'd3};
-            default:      {offset_quadrant, offset_step} = {2'd0, 8'd0};
+        case ({moved, bin, stage})
+            {1'b0, 2'd0, 3'd0}: {offset_quadrant, offset_step} = {2'd3, 8'd0};
+            {1'b0, 2'd0, 3'd1}: {offset_quadrant, offset_step} = {2'd3, 8'd96};
+            {1'b0, 2'd0, 3'd2}: {offset_quadrant, offset_step} = {2'd3, 8'd144};
+            {1'b0, 2'd0, 3'd3}: {offset_quadrant, offset_step} = {2'd3, 8'd168};
+            {1'b0, 2'd0, 3'd4}: {offset_quadrant, offset_step} = {2'd3, 8'd180};
+            {1'b0, 2'd0, 3'd5}: {offset_quadrant, offset_step} = {2'd3, 8'd186};
+            {1'b0, 2'd0, 3'd6}: {offset_quadrant, offset_step} = {2'd3, 8'd189};
+            {1'b0, 2'd1, 3'd0}: {offset_quadrant, offset_step} = {2'd3, 8'd128};
+            {1'b0, 2'd1, 3'd1}: {offset_quadrant, offset_step} = {2'd3, 8'd160};
+            {1'b0, 2'd1, 3'd2}: {offset_quadrant, offset_step} = {2'd3, 8'd176};
+            {1'b0, 2'd1, 3'd3}: {offset_quadrant, offset_step} = {2'd3, 8'd184};
+            {1'b0, 2'd1, 3'd4}: {offset_quadrant, offset_step} = {2'd3, 8'd188};
+            {1'b0, 2'd1, 3'd5}: {offset_quadrant, offset_step} = {2'd3, 8'd190};
+            {1'b0, 2'd1, 3'd6}: {offset_quadrant, offset_step} = {2'd3, 8'd191};
+            {1'b0, 2'd2, 3'd0}: {offset_quadrant, offset_step} = {2'd0, 8'd64};
+            {1'b0, 2'd2, 3'd1}: {offset_quadrant, offset_step} = {2'd0, 8'd32};
+            {1'b0, 2'd2, 3'd2}: {offset_quadrant, offset_step} = {2'd0, 8'd16};
+            {1'b0, 2'd2, 3'd3}: {offset_quadrant, offset_step} = {2'd0, 8'd8};
+            {1'b0, 2'd2, 3'd4}: {offset_quadrant, offset_step} = {2'd0, 8'd4};
+            {1'b0, 2'd2, 3'd5}: {offset_quadrant, offset_step} = {2'd0, 8'd2};
+            {1'b0, 2'd2, 3'd6}: {offset_quadrant, offset_step} = {2'd0, 8'd1};
+            {1'b0, 2'd3, 3'd0}: {offset_quadrant, offset_step} = {2'd1, 8'd0};
+            {1'b0, 2'd3, 3'd1}: {offset_quadrant, offset_step} = {2'd0, 8'd96};
+            {1'b0, 2'd3, 3'd2}: {offset_quadrant, offset_step} = {2'd0, 8'd48};
+            {1'b0, 2'd3, 3'd3}: {offset_quadrant, offset_step} = {2'd0, 8'd24};
+            {1'b0, 2'd3, 3'd4}: {offset_quadrant, offset_step} = {2'd0, 8'd12};
+            {1'b0, 2'd3, 3'd5}: {offset_quadrant, offset_step} = {2'd0, 8'd6};
+            {1'b0, 2'd3, 3'd6}: {offset_quadrant, offset_step} = {2'd0, 8'd3};
+            {1'b1, 2'd0, 3'd0}: {offset_quadrant, offset_step} = {2'd1, 8'd0};
+            {1'b1, 2'd1, 3'd0}: {offset_quadrant, offset_step} = {2'd0, 8'd64};
+            {1'b1, 2'd2, 3'd0}: {offset_quadrant, offset_step} = {2'd3, 8'd128};
+            {1'b1, 2'd3, 3'd0}: {offset_quadrant, offset_step} = {2'd3, 8'd0};
+            default:            {offset_quadrant, offset_step} = {2'd0, 8'd0};
         endcase
     end
 

@@ -10,6 +10,7 @@ module cse_fft (
     input             start,
     input      [1:0]  operation,
     input      [1:0]  bin,
+    input      [4:0]  offset,
     input      [1:0]  nid2,
     output reg        done,
 
@@ -61,6 +62,7 @@ module cse_fft (
     reg [1:0] group;
     reg [6:0] tone;
     reg [1:0] rotation_bin;
+    reg [4:0] rotation_offset;
     reg [1:0] search_nid2;
 
     wire transform_issue = busy & ~searching & ~draining;
@@ -73,37 +75,39 @@ module cse_fft (
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            busy         <= 1'b0;
-            searching    <= 1'b0;
-            draining     <= 1'b0;
-            priming      <= 1'b0;
-            symbol       <= 1'b0;
-            stage        <= 3'd0;
-            butterfly    <= 6'd0;
-            drain_count  <= 3'd0;
-            quarter      <= 2'd0;
-            group        <= 2'd0;
-            tone         <= 7'd0;
-            rotation_bin <= 2'd0;
-            search_nid2  <= 2'd0;
-            done         <= 1'b0;
+            busy            <= 1'b0;
+            searching       <= 1'b0;
+            draining        <= 1'b0;
+            priming         <= 1'b0;
+            symbol          <= 1'b0;
+            stage           <= 3'd0;
+            butterfly       <= 6'd0;
+            drain_count     <= 3'd0;
+            quarter         <= 2'd0;
+            group           <= 2'd0;
+            tone            <= 7'd0;
+            rotation_bin    <= 2'd0;
+            rotation_offset <= 5'd0;
+            search_nid2     <= 2'd0;
+            done            <= 1'b0;
         end else begin
             done <= (drain_end & (stage == 3'd6)) | search_end;
 
             if (start) begin
-                busy         <= 1'b1;
-                searching    <= operation[1];
-                priming      <= operation[1];
-                symbol       <= operation[0];
-                draining     <= 1'b0;
-                stage        <= 3'd0;
-                butterfly    <= 6'd0;
-                drain_count  <= 3'd0;
-                quarter      <= 2'd0;
-                group        <= 2'd0;
-                tone         <= 7'd0;
-                rotation_bin <= bin;
-                search_nid2  <= nid2;
+                busy            <= 1'b1;
+                searching       <= operation[1];
+                priming         <= operation[1];
+                symbol          <= operation[0];
+                draining        <= 1'b0;
+                stage           <= 3'd0;
+                butterfly       <= 6'd0;
+                drain_count     <= 3'd0;
+                quarter         <= 2'd0;
+                group           <= 2'd0;
+                tone            <= 7'd0;
+                rotation_bin    <= bin;
+                rotation_offset <= offset;
+                search_nid2     <= nid2;
             end else begin
 
                 // Transform
@@ -191,6 +195,14 @@ module cse_fft (
         bottom_index = top_index | (7'd1 << stage);
     end
 
+    // For a job t samples after the peak the fetch moved the window's first t
+    // samples to its last points. They reach stage 0 as lower inputs of the
+    // butterflies whose upper sample n is 64 - t or more, and were taken 128
+    // samples before the rotation there assumes.
+    wire [5:0] upper_sample = {butterfly[0], butterfly[1], butterfly[2], butterfly[3], butterfly[4], butterfly[5]};
+    wire [6:0] moved_sum    = {1'b0, upper_sample} + {3'd0, rotation_offset[3:0]};
+    wire       moved        = (stage == 3'd0) & ~rotation_offset[4] & moved_sum[6];
+
     // Tone n sits on FFT bin (n - 63) mod 128
     wire [6:0] tone_bin = tone + 7'd65;
 
@@ -203,6 +215,7 @@ module cse_fft (
     reg [3:0] issue_prime_round;
     reg [2:0] issue_stage;
     reg [5:0] issue_exponent;
+    reg       issue_moved;
 
     wire [3:0] next_round = group == 2'd3 ? {quarter + 2'd1, 2'd0} : {quarter, group + 2'd1};
 
@@ -234,6 +247,7 @@ module cse_fft (
         end
         issue_stage       <= stage;
         issue_exponent    <= exponent;
+        issue_moved       <= moved;
         issue_start       <= tone == 7'd0;
         issue_round       <= {quarter, group};
         issue_prime_round <= priming ? 4'd0 : next_round;
@@ -295,6 +309,7 @@ module cse_fft (
         .clk          (clk),
         .stage        (issue_stage),
         .exponent     (issue_exponent),
+        .moved        (issue_moved),
         .bin          (rotation_bin),
         .twiddle_real (twiddle_real),
         .twiddle_imag (twiddle_imag)

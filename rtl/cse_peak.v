@@ -24,7 +24,7 @@ module cse_peak #(
     output                pss_valid,
     output [56:0]         pss_data,
     output                cand_push,
-    output [32:0]         cand_push_data
+    output [47:0]         cand_push_data
 );
 
     // ------------------------------------------------------------------------

@@ -7,7 +7,7 @@ module cse_queue (
     input         rst_n,
     input  [8:0]  sss_offset,
     input         cand_push,
-    input  [32:0] cand_push_data,
+    input  [47:0] cand_push_data,
     input         take,
     input  [9:0]  take_index,
     output        history_request,
@@ -18,7 +18,7 @@ module cse_queue (
     input         fetch_req,
     input         cand_release,
     output        cand_valid,
-    output [32:0] cand_data,
+    output [47:0] cand_data,
     output        fetch_valid,
     output [31:0] fetch_data,
     output [7:0]  drops
@@ -67,8 +67,8 @@ module cse_queue (
     // Candidates waiting for their copy
     // ------------------------------------------------------------------------
 
-    reg [32:0] pending0;
-    reg [32:0] pending1;
+    reg [47:0] pending0;
+    reg [47:0] pending1;
     reg [1:0]  pending_count;
     reg [9:0]  age;
     reg        age_current;
@@ -87,8 +87,8 @@ module cse_queue (
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            pending0      <= 33'd0;
-            pending1      <= 33'd0;
+            pending0      <= 48'd0;
+            pending1      <= 48'd0;
             pending_count <= 2'd0;
             age           <= 10'd0;
             age_current   <= 1'b0;
@@ -123,7 +123,6 @@ module cse_queue (
     // ------------------------------------------------------------------------
 
     reg        copy_slot;
-    reg [32:0] copy_candidate;
     reg        reading;
     reg        read_symbol;
     reg [6:0]  read_count;
@@ -222,56 +221,64 @@ module cse_queue (
     // Queue slots
     // ------------------------------------------------------------------------
 
-    reg [32:0] slot0;
-    reg [32:0] slot1;
+    // Candidate words of the slots in the order presented, the oldest in
+    // word0, which drives cand_data. slot_head gives the memory half of the
+    // oldest slot.
+    reg [47:0] word0;
+    reg [47:0] word1;
     reg        slot_head;
     reg        shown_valid;
     reg        released;
     reg        cand_valid_q;
-    reg [32:0] cand_data_q;
     reg        fetching;
 
     wire release_accept = release_q & shown_valid & ~released;
     wire fetch_accept   = fetch_req_q & shown_valid & ~released & ~release_accept & ~fetching;
+    wire copy_slot_next = slot_head ^ slot_count[0];
+
+    // A candidate whose copy starts as a slot is released goes one word down
+    wire copy_word = slot_count[0] & ~release_accept;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             copy_busy      <= 1'b0;
             copy_slot      <= 1'b0;
-            copy_candidate <= 33'd0;
-            slot0          <= 33'd0;
-            slot1          <= 33'd0;
+            word0          <= 48'd0;
+            word1          <= 48'd0;
             slot_head      <= 1'b0;
             slot_count     <= 2'd0;
             shown_valid    <= 1'b0;
             released       <= 1'b0;
             cand_valid_q   <= 1'b0;
-            cand_data_q    <= 33'd0;
         end else begin
             if (start_copy) begin
-                copy_busy      <= 1'b1;
-                copy_slot      <= slot_head ^ slot_count[0];
-                copy_candidate <= pending0;
+                copy_busy <= 1'b1;
+                copy_slot <= copy_slot_next;
             end else if (copy_done) begin
                 copy_busy <= 1'b0;
             end
-            if (copy_done && !copy_slot) begin
-                slot0 <= copy_candidate;
+
+            // The candidate takes its word as the copy starts. It is counted
+            // and presented only once the copy is done.
+            if (release_accept) begin
+                word0 <= word1;
             end
-            if (copy_done && copy_slot) begin
-                slot1 <= copy_candidate;
+            if (start_copy && !copy_word) begin
+                word0 <= pending0;
+            end
+            if (start_copy && copy_word) begin
+                word1 <= pending0;
             end
             slot_head    <= slot_head ^ release_accept;
             slot_count   <= slot_count + {1'b0, copy_done} - {1'b0, release_accept};
             shown_valid  <= cand_valid_q;
             released     <= release_accept;
             cand_valid_q <= (slot_count != 2'd0) & ~release_accept;
-            cand_data_q  <= slot_head ? slot1 : slot0;
         end
     end
 
     assign cand_valid = cand_valid_q;
-    assign cand_data  = cand_data_q;
+    assign cand_data  = word0;
 
     // ------------------------------------------------------------------------
     // Fetch

@@ -10,13 +10,14 @@ module cse_sss_sched (
 
     // Partitions, through their interface registers
     input      [3:0]   cand_valid,
-    input      [131:0] cand_data,
+    input      [191:0] cand_data,
     output reg [3:0]   fetch_req,
     output reg [3:0]   cand_release,
 
     // Fetch into pair A
     output reg         fetch_start,
     output reg [1:0]   fetch_channel,
+    output reg [4:0]   fetch_offset,
     input              fetch_done,
 
     // Transform and search
@@ -24,10 +25,11 @@ module cse_sss_sched (
     output reg [1:0]   fft_operation,
     input              fft_done,
 
-    // Job in the engine, its bin also for the transform and its N_ID_2 also
-    // for the search
+    // Job in the engine, its bin and offset also for the transform and its
+    // N_ID_2 also for the search
     output reg [1:0]   search_channel,
     output reg [1:0]   search_bin,
+    output reg [4:0]   search_offset,
     output reg [23:0]  search_peak,
     output reg [1:0]   search_nid2
 );
@@ -58,15 +60,15 @@ module cse_sss_sched (
                               eligible[try2] ? try2 :
                               eligible[try3] ? try3 : last_channel;
 
-    wire [32:0] choice_data = cand_data[33 * choice +: 33];
+    wire [47:0] choice_data = cand_data[48 * choice +: 48];
     wire        choice_used = channel_enable[choice] & sss_enable & (choice_data[8:6] != 3'd0);
 
     // ------------------------------------------------------------------------
     // Current candidate and its jobs
     // ------------------------------------------------------------------------
 
-    // A job is one distinct bin of the candidate with the N_ID_2 entries that
-    // use it. Pair A is empty, filling, full or read by a transform.
+    // A job is a bin and an offset of the candidate with the N_ID_2 entries
+    // that it serves. Pair A is empty, filling, full or read by a transform.
     localparam [1:0] A_EMPTY   = 2'd0;
     localparam [1:0] A_FILLING = 2'd1;
     localparam [1:0] A_FULL    = 2'd2;
@@ -76,6 +78,7 @@ module cse_sss_sched (
     reg [1:0]  current_channel;
     reg [23:0] current_peak;
     reg [5:0]  current_bins;
+    reg [14:0] current_offsets;
     reg [2:0]  remaining;
     reg [1:0]  pair_a;
 
@@ -89,8 +92,27 @@ module cse_sss_sched (
     wire [1:0] bin1 = current_bins[3:2];
     wire [1:0] bin2 = current_bins[5:4];
 
-    wire [1:0] lead_bin = remaining[0] ? bin0 : (remaining[1] ? bin1 : bin2);
-    wire [2:0] lead_set = remaining & {bin2 == lead_bin, bin1 == lead_bin, bin0 == lead_bin};
+    wire [4:0] offset0 = current_offsets[4:0];
+    wire [4:0] offset1 = current_offsets[9:5];
+    wire [4:0] offset2 = current_offsets[14:10];
+
+    wire [1:0] lead_bin    = remaining[0] ? bin0 : (remaining[1] ? bin1 : bin2);
+    wire [4:0] lead_offset = remaining[0] ? offset0 : (remaining[1] ? offset1 : offset2);
+
+    // An entry joins the lead's job when its offset lies within two samples
+    // of the lead's, where the block estimate follows it without a turn of
+    // the window, so that sectors of one site need not split.
+    wire [5:0] gap0 = {offset0[4], offset0} - {lead_offset[4], lead_offset};
+    wire [5:0] gap1 = {offset1[4], offset1} - {lead_offset[4], lead_offset};
+    wire [5:0] gap2 = {offset2[4], offset2} - {lead_offset[4], lead_offset};
+    wire [5:0] near0 = gap0 + 6'd2;
+    wire [5:0] near1 = gap1 + 6'd2;
+    wire [5:0] near2 = gap2 + 6'd2;
+
+    wire [2:0] lead_match = {(bin2 == lead_bin) & (near2 <= 6'd4),
+                             (bin1 == lead_bin) & (near1 <= 6'd4),
+                             (bin0 == lead_bin) & (near0 <= 6'd4)};
+    wire [2:0] lead_set   = remaining & lead_match;
 
     wire pick      = ~current_valid & choice_valid;
     wire job_begin = current_valid & (remaining != 3'd0) & (pair_a == A_EMPTY);
@@ -105,6 +127,7 @@ module cse_sss_sched (
             current_channel <= 2'd0;
             current_peak    <= 24'd0;
             current_bins    <= 6'd0;
+            current_offsets <= 15'd0;
             remaining       <= 3'd0;
             pair_a          <= A_EMPTY;
             last_channel    <= 2'd3;
@@ -117,6 +140,7 @@ module cse_sss_sched (
             cand_release    <= 4'd0;
             fetch_start     <= 1'b0;
             fetch_channel   <= 2'd0;
+            fetch_offset    <= 5'd0;
             released        <= 4'd0;
         end else begin
             fetch_req    <= 4'd0;
@@ -132,6 +156,7 @@ module cse_sss_sched (
                     current_channel <= choice;
                     current_peak    <= choice_data[32:9];
                     current_bins    <= choice_data[5:0];
+                    current_offsets <= choice_data[47:33];
                     remaining       <= choice_data[8:6];
                 end else begin
                     cand_release[choice] <= 1'b1;
@@ -150,6 +175,7 @@ module cse_sss_sched (
                 fetch_start                <= 1'b1;
                 fetch_req[current_channel] <= 1'b1;
                 fetch_channel              <= current_channel;
+                fetch_offset               <= lead_offset;
                 pair_a                     <= A_FILLING;
             end
 
@@ -201,6 +227,7 @@ module cse_sss_sched (
             fft_operation  <= OP_PSS;
             search_channel <= 2'd0;
             search_bin     <= 2'd0;
+            search_offset  <= 5'd0;
             search_peak    <= 24'd0;
             search_nid2    <= 2'd0;
         end else begin
@@ -215,6 +242,7 @@ module cse_sss_sched (
                         search_mask    <= job_mask;
                         search_channel <= job_channel;
                         search_bin     <= job_bin;
+                        search_offset  <= fetch_offset;
                         search_peak    <= job_peak;
                     end
                 end
@@ -244,6 +272,7 @@ module cse_sss_sched (
                         search_mask    <= job_mask;
                         search_channel <= job_channel;
                         search_bin     <= job_bin;
+                        search_offset  <= fetch_offset;
                         search_peak    <= job_peak;
                     end else if (fft_done & searches_left) begin
                         fft_start     <= 1'b1;

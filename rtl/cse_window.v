@@ -12,7 +12,7 @@ module cse_window (
     input  [56:0] best,
     input  [23:0] index,
     output        cand_push,
-    output [32:0] cand_push_data
+    output [47:0] cand_push_data
 );
 
     // ------------------------------------------------------------------------
@@ -108,44 +108,28 @@ module cse_window (
     wire [3:0] peak_offset = ({4{win0}} & offset0) | ({4{win1}} & offset1) | ({4{win2}} & offset2);
     wire [5:0] kept_mask   = {{2{kept[2]}}, {2{kept[1]}}, {2{kept[0]}}};
 
-    reg        formed;
-    reg [23:0] formed_base;
-    reg [3:0]  formed_offset;
-    reg [2:0]  formed_mask;
-    reg [5:0]  formed_bins;
+    // Offset of each entry from the peak, 0 for an N_ID_2 not kept
+    wire [4:0] entry0 = kept[0] ? {1'b0, offset0} - {1'b0, peak_offset} : 5'd0;
+    wire [4:0] entry1 = kept[1] ? {1'b0, offset1} - {1'b0, peak_offset} : 5'd0;
+    wire [4:0] entry2 = kept[2] ? {1'b0, offset2} - {1'b0, peak_offset} : 5'd0;
+
+    // The kept fields hold until the next evaluated sample, at least 32
+    // cycles after the window closes, so the candidate word is taken from
+    // them as it is pushed, two cycles after the close.
+    reg formed;
+    reg push;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            formed        <= 1'b0;
-            formed_base   <= 24'd0;
-            formed_offset <= 4'd0;
-            formed_mask   <= 3'd0;
-            formed_bins   <= 6'd0;
+            formed <= 1'b0;
+            push   <= 1'b0;
         end else begin
             formed <= closing;
-            if (closing) begin
-                formed_base   <= base;
-                formed_offset <= peak_offset;
-                formed_mask   <= kept;
-                formed_bins   <= kept_bin & kept_mask;
-            end
+            push   <= formed;
         end
     end
 
-    reg        push;
-    reg [32:0] push_data;
-
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            push      <= 1'b0;
-            push_data <= 33'd0;
-        end else begin
-            push <= formed;
-            if (formed) begin
-                push_data <= {formed_base + {20'd0, formed_offset}, formed_mask, formed_bins};
-            end
-        end
-    end
+    wire [47:0] push_data = {entry2, entry1, entry0, base + {20'd0, peak_offset}, kept, kept_bin & kept_mask};
 
     assign cand_push      = push;
     assign cand_push_data = push_data;

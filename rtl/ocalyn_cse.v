@@ -76,7 +76,7 @@ module ocalyn_cse #(
     wire [3:0]   part_pss_valid;
     wire [227:0] part_pss_data;
     wire [3:0]   part_cand_valid;
-    wire [131:0] part_cand_data;
+    wire [191:0] part_cand_data;
     wire [3:0]   part_fetch_valid;
     wire [127:0] part_fetch_data;
     wire [3:0]   part_fetch_req;
@@ -85,7 +85,7 @@ module ocalyn_cse #(
     wire [3:0]   pss_valid;
     wire [227:0] pss_data;
     wire [3:0]   cand_valid;
-    wire [131:0] cand_data;
+    wire [191:0] cand_data;
     wire [3:0]   fetch_valid;
     wire [127:0] fetch_data;
     wire [3:0]   fetch_req;
@@ -113,7 +113,7 @@ module ocalyn_cse #(
         .pss_valid      (part_pss_valid[0]),
         .pss_data       (part_pss_data[56:0]),
         .cand_valid     (part_cand_valid[0]),
-        .cand_data      (part_cand_data[32:0]),
+        .cand_data      (part_cand_data[47:0]),
         .fetch_req      (part_fetch_req[0]),
         .fetch_valid    (part_fetch_valid[0]),
         .fetch_data     (part_fetch_data[31:0]),
@@ -126,7 +126,7 @@ module ocalyn_cse #(
         .part_pss_valid    (part_pss_valid[0]),
         .part_pss_data     (part_pss_data[56:0]),
         .part_cand_valid   (part_cand_valid[0]),
-        .part_cand_data    (part_cand_data[32:0]),
+        .part_cand_data    (part_cand_data[47:0]),
         .part_fetch_valid  (part_fetch_valid[0]),
         .part_fetch_data   (part_fetch_data[31:0]),
         .part_fetch_req    (part_fetch_req[0]),
@@ -134,7 +134,7 @@ module ocalyn_cse #(
         .pss_valid         (pss_valid[0]),
         .pss_data          (pss_data[56:0]),
         .cand_valid        (cand_valid[0]),
-        .cand_data         (cand_data[32:0]),
+        .cand_data         (cand_data[47:0]),
         .fetch_valid       (fetch_valid[0]),
         .fetch_data        (fetch_data[31:0]),
         .fetch_req         (fetch_req[0]),
@@ -161,7 +161,7 @@ module ocalyn_cse #(
         .pss_valid      (part_pss_valid[1]),
         .pss_data       (part_pss_data[113:57]),
         .cand_valid     (part_cand_valid[1]),
-        .cand_data      (part_cand_data[65:33]),
+        .cand_data      (part_cand_data[95:48]),
         .fetch_req      (part_fetch_req[1]),
         .fetch_valid    (part_fetch_valid[1]),
         .fetch_data     (part_fetch_data[63:32]),
@@ -174,7 +174,7 @@ module ocalyn_cse #(
         .part_pss_valid    (part_pss_valid[1]),
         .part_pss_data     (part_pss_data[113:57]),
         .part_cand_valid   (part_cand_valid[1]),
-        .part_cand_data    (part_cand_data[65:33]),
+        .part_cand_data    (part_cand_data[95:48]),
         .part_fetch_valid  (part_fetch_valid[1]),
         .part_fetch_data   (part_fetch_data[63:32]),
         .part_fetch_req    (part_fetch_req[1]),
@@ -182,7 +182,7 @@ module ocalyn_cse #(
         .pss_valid         (pss_valid[1]),
         .pss_data          (pss_data[113:57]),
         .cand_valid        (cand_valid[1]),
-        .cand_data         (cand_data[65:33]),
+        .cand_data         (cand_data[95:48]),
         .fetch_valid       (fetch_valid[1]),
         .fetch_data        (fetch_data[63:32]),
         .fetch_req         (fetch_req[1]),
@@ -209,7 +209,7 @@ module ocalyn_cse #(
         .pss_valid      (part_pss_valid[2]),
         .pss_data       (part_pss_data[170:114]),
         .cand_valid     (part_cand_valid[2]),
-        .cand_data      (part_cand_data[98:66]),
+        .cand_data      (part_cand_data[143:96]),
         .fetch_req      (part_fetch_req[2]),
         .fetch_valid    (part_fetch_valid[2]),
         .fetch_data     (part_fetch_data[95:64]),
@@ -222,7 +222,7 @@ module ocalyn_cse #(
         .part_pss_valid    (part_pss_valid[2]),
         .part_pss_data     (part_pss_data[170:114]),
         .part_cand_valid   (part_cand_valid[2]),
-        .part_cand_data    (part_cand_data[98:66]),
+        .part_cand_data    (part_cand_data[143:96]),
         .part_fetch_valid  (part_fetch_valid[2]),
         .part_fetch_data   (part_fetch_data[95:64]),
         .part_fetch_req    (part_fetch_req[2]),
@@ -230,7 +230,7 @@ module ocalyn_cse #(
         .pss_valid         (pss_valid[2]),
         .pss_data          (pss_data[170:114]),
         .cand_valid        (cand_valid[2]),
-        .cand_data         (cand_data[98:66]),
+        .cand_data         (cand_data[143:96]),
         .fetch_valid       (fetch_valid[2]),
         .fetch_data        (fetch_data[95:64]),
         .fetch_req         (fetch_req[2]),
@@ -257,7 +257,7 @@ module ocalyn_cse #(
         .pss_valid      (part_pss_valid[3]),
         .pss_data       (part_pss_data[227:171]),
         .cand_valid     (part_cand_valid[3]),
-        .cand_data      (part_cand_data[131:99]),
+        .cand_data      (part_cand_data[191:144]),
         .fetch_req      (part_fetch_req[3]),
         .fetch_valid    (part_fetch_valid[3]),
         .fetch_data     (part_fetch_data[127:96]),
@@ -270,7 +270,7 @@ module ocalyn_cse #(
         .part_pss_valid    (part_pss_valid[3]),
         .part_pss_data     (part_pss_data[227:171]),
         .part_cand_valid   (part_cand_valid[3]),
-        .part_cand_data    (part_cand_data[131:99]),
+        .part_cand_data    (part_cand_data[191:144]),
         .part_fetch_valid  (part_fetch_valid[3]),
         .part_fetch_data   (part_fetch_data[127:96]),
         .part_fetch_req    (part_fetch_req[3]),
@@ -278,7 +278,7 @@ module ocalyn_cse #(
         .pss_valid         (pss_valid[3]),
         .pss_data          (pss_data[227:171]),
         .cand_valid        (cand_valid[3]),
-        .cand_data         (cand_data[131:99]),
+        .cand_data         (cand_data[191:144]),
         .fetch_valid       (fetch_valid[3]),
         .fetch_data        (fetch_data[127:96]),
         .fetch_req         (fetch_req[3]),
@@ -325,6 +325,7 @@ module ocalyn_cse #(
 
     wire         fetch_start;
     wire [1:0]   fetch_channel;
+    wire [4:0]   fetch_offset;
     wire         fetch_done;
     wire         fetch_write;
     wire [7:0]   fetch_point0;
@@ -338,6 +339,7 @@ module ocalyn_cse #(
 
     wire [1:0]   search_channel;
     wire [1:0]   search_bin;
+    wire [4:0]   search_offset;
     wire [23:0]  search_peak;
     wire [1:0]   search_nid2;
 
@@ -352,12 +354,14 @@ module ocalyn_cse #(
         .cand_release   (cand_release),
         .fetch_start    (fetch_start),
         .fetch_channel  (fetch_channel),
+        .fetch_offset   (fetch_offset),
         .fetch_done     (fetch_done),
         .fft_start      (fft_start),
         .fft_operation  (fft_operation),
         .fft_done       (fft_done),
         .search_channel (search_channel),
         .search_bin     (search_bin),
+        .search_offset  (search_offset),
         .search_peak    (search_peak),
         .search_nid2    (search_nid2)
     );
@@ -367,6 +371,7 @@ module ocalyn_cse #(
         .rst_n        (core_rst_n),
         .start        (fetch_start),
         .channel      (fetch_channel),
+        .offset       (fetch_offset),
         .fetch_valid  (fetch_valid),
         .fetch_data   (fetch_data),
         .write_enable (fetch_write),
@@ -427,6 +432,7 @@ module ocalyn_cse #(
         .start        (fft_start),
         .operation    (fft_operation),
         .bin          (search_bin),
+        .offset       (search_offset),
         .nid2         (search_nid2),
         .done         (fft_done),
         .read         (tone_read),

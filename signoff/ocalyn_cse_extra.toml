@@ -105,3 +105,13 @@ scheme = "qualified"
 from   = ["u_ring_node.g_status*core_value"]
 to     = ["u_ring_node.g_status*ring_value"]
 reason = "the core's snapshot is held until the acknowledge has returned, and the ring side loads only then"
+
+# ----------------------------------------------------------------------------
+# Project targets
+# ----------------------------------------------------------------------------
+
+# Entries away from their candidate's peak in the case late_entries, each
+# found with its own PCI
+[[goal]]
+figure = "bench_late_entries_found"
+min    = 9

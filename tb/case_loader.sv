@@ -18,7 +18,7 @@ module case_loader;
     logic [56:0] pss     [4][REPORTS];
     logic [35:0] sss     [4][RESULTS];
     logic [21:0] metric  [4][RESULTS];
-    logic [32:0] cand    [4][CANDIDATES];
+    logic [47:0] cand    [4][CANDIDATES];
     logic [5:0]  gain    [4][GAINS];
     logic [23:0] writes  [WRITES];
 
@@ -87,7 +87,7 @@ module case_loader;
                 metric[c][i] = scratch[i][21:0];
             read_file($sformatf("%sch%0d_cand.hex", folder, c), cand_count[c], CANDIDATES);
             for (int i = 0; i < CANDIDATES; i++)
-                cand[c][i] = scratch[i][32:0];
+                cand[c][i] = scratch[i][47:0];
             read_file($sformatf("%sch%0d_gain.hex", folder, c), gain_count[c], GAINS);
             for (int i = 0; i < GAINS; i++)
                 gain[c][i] = scratch[i][5:0];

@@ -86,7 +86,7 @@ module cse_channel_tb;
     wire         pss_valid;
     wire  [56:0] pss_data;
     wire         cand_valid;
-    wire  [32:0] cand_data;
+    wire  [47:0] cand_data;
     logic        fetch_req    = 1'b0;
     wire         fetch_valid;
     wire  [31:0] fetch_data;
@@ -355,7 +355,7 @@ module cse_channel_tb;
     bit          fetch_active   = 1'b0;
     bit          agent_busy     = 1'b0;
     int          fetch_words    = 0;
-    logic [32:0] presented      = '0;
+    logic [47:0] presented      = '0;
 
     function automatic int sss_offset();
         int offset;
@@ -373,7 +373,7 @@ module cse_channel_tb;
         return fed[index];
     endfunction
 
-    task automatic fetch_slot(input logic [32:0] candidate, input bit interrupt, output bit completed);
+    task automatic fetch_slot(input logic [47:0] candidate, input bit interrupt, output bit completed);
         int peak;
         int offset;
         int wait_cycles;
@@ -455,8 +455,12 @@ module cse_channel_tb;
                     if (cand_pointer >= u_case.cand_count[cand_channel])
                         miss($sformatf("candidate %h beyond the %0d expected", presented, u_case.cand_count[cand_channel]));
                     else if (presented !== u_case.cand[cand_channel][cand_pointer])
-                        miss($sformatf("candidate %0d: got %h, expected %h", cand_pointer, presented,
-                                       u_case.cand[cand_channel][cand_pointer]));
+                        miss($sformatf("candidate %0d: got %h, expected %h (offsets %0d %0d %0d, expected %0d %0d %0d)",
+                                       cand_pointer, presented, u_case.cand[cand_channel][cand_pointer],
+                                       $signed(presented[37:33]), $signed(presented[42:38]), $signed(presented[47:43]),
+                                       $signed(u_case.cand[cand_channel][cand_pointer][37:33]),
+                                       $signed(u_case.cand[cand_channel][cand_pointer][42:38]),
+                                       $signed(u_case.cand[cand_channel][cand_pointer][47:43])));
                     cand_pointer++;
                 end
                 default: ;
@@ -1607,6 +1611,11 @@ module cse_channel_tb;
                     run_case_channel(c, 33, 0);
                 pins_scrambled = 1'b0;
                 test_paired(1);
+                u_case.load("late_entries");
+                for (int c = 0; c < 4; c++) begin
+                    restart();
+                    replay_part(c, 460, 32, 0);
+                end
             end
             "edges": begin
                 u_case.load("agc");

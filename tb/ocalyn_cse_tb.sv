@@ -18,6 +18,7 @@ module ocalyn_cse_tb;
     localparam int LAST_ROUND   = 127 + 28;
     localparam int TRANSFORM    = 490;
     localparam int SEARCH       = 1553;
+    localparam int JOB_SPREAD   = 2;
     localparam int READY_HIGH   = 0;
     localparam int READY_RANDOM = 1;
     localparam int READY_LONG   = 2;
@@ -843,17 +844,49 @@ module ocalyn_cse_tb;
         quiet_checkers();
     endtask
 
+    // Lead of the job that serves nid2 in one candidate. Offsets within
+    // JOB_SPREAD samples of the lead's, in the lead's bin, join its job.
+    function automatic int job_lead(input logic [47:0] candidate, input int nid2);
+        bit                served [3];
+        logic signed [4:0] lead_offset;
+        logic signed [4:0] offset;
+        int                distance;
+        served = '{default: 1'b0};
+        for (int lead = 0; lead < 3; lead++) begin
+            if (candidate[6 + lead] !== 1'b1 || served[lead])
+                continue;
+            lead_offset = candidate[33 + 5 * lead +: 5];
+            for (int member = lead; member < 3; member++) begin
+                offset   = candidate[33 + 5 * member +: 5];
+                distance = int'(offset) - int'(lead_offset);
+                if (candidate[6 + member] === 1'b1 && !served[member]
+                    && candidate[2 * member +: 2] == candidate[2 * lead +: 2]
+                    && distance <= JOB_SPREAD && distance >= -JOB_SPREAD) begin
+                    served[member] = 1'b1;
+                    if (member == nid2)
+                        return lead;
+                end
+            end
+        end
+        return nid2;
+    endfunction
+
     // The case lists a candidate's results by N_ID_2. The top sends them by
-    // transform, in the order of the lowest N_ID_2 that each bin serves, and
-    // by N_ID_2 within one transform.
+    // job, in the order of the jobs' leads, and by N_ID_2 within one job. A
+    // line without its candidate in the case is grouped by bin alone.
     function automatic int job_key(input int channel, input int first, input int last, input int k);
+        int nid2;
         int lead;
+        nid2 = int'(u_case.sss[channel][k][11:2]) % 3;
+        for (int j = 0; j < u_case.cand_count[channel]; j++)
+            if (u_case.cand[channel][j][32:9] == u_case.sss[channel][k][35:12])
+                return 4 * job_lead(u_case.cand[channel][j], nid2) + nid2;
         lead = 3;
         for (int j = first; j <= last; j++)
             if (u_case.sss[channel][j][1:0] == u_case.sss[channel][k][1:0]
                 && int'(u_case.sss[channel][j][11:2]) % 3 < lead)
                 lead = int'(u_case.sss[channel][j][11:2]) % 3;
-        return 4 * lead + int'(u_case.sss[channel][k][11:2]) % 3;
+        return 4 * lead + nid2;
     endfunction
 
     task automatic load_case(input string name);
@@ -1060,6 +1093,43 @@ module ocalyn_cse_tb;
             end
         if (sites < least)
             fail($sformatf("%s: %0d candidates with three sectors, expected at least %0d", what, sites, least));
+    endtask
+
+    // Every entry of a candidate away from its peak reported with its own PCI
+    task automatic check_entries(input string what, input int least, output int entries);
+        int          peak;
+        int          found;
+        logic signed [4:0] offset;
+        entries = 0;
+        for (int c = 0; c < 4; c++)
+            for (int k = 0; k < u_case.cand_count[c]; k++) begin
+                peak = u_case.cand[c][k][32:9];
+                for (int nid2 = 0; nid2 < 3; nid2++) begin
+                    offset = u_case.cand[c][k][33 + 5 * nid2 +: 5];
+                    if (u_case.cand[c][k][6 + nid2] !== 1'b1 || offset == 0)
+                        continue;
+                    found = -1;
+                    for (int j = 0; j < u_case.sss_count[c]; j++)
+                        if (int'(u_case.sss[c][j][35:12]) == peak && int'(u_case.sss[c][j][11:2]) % 3 == nid2)
+                            found = j;
+                    if (found < 0) begin
+                        fail($sformatf("%s: the case gives no result for N_ID_2 %0d of the candidate at %0d on channel %0d",
+                                       what, nid2, peak, c));
+                        continue;
+                    end
+                    if (!sss_seen[c].exists(found)) begin
+                        fail($sformatf("%s: PCI %0d at offset %0d from the candidate at %0d on channel %0d never reported",
+                                       what, u_case.sss[c][found][11:2], offset, peak, c));
+                        continue;
+                    end
+                    entries++;
+                    $display("%s channel %0d: PCI %0d at offset %0d, bin %0d, from the candidate at %0d", what, c,
+                             u_case.sss[c][found][11:2], offset, u_case.sss[c][found][1:0], peak);
+                end
+            end
+        if (entries < least)
+            fail($sformatf("%s: %0d entries away from their candidate's peak reported, expected at least %0d", what,
+                           entries, least));
     endtask
 
     // ========================================================================
@@ -1519,6 +1589,7 @@ module ocalyn_cse_tb;
     endtask
 
     initial begin
+        int entries_found;
         registers_reset();
         // Both resets from power-up, at their minimum length
         #1.0;
@@ -1576,6 +1647,11 @@ module ocalyn_cse_tb;
                 load_case("windows");
                 play_interval = 41;
                 run_case("windows", 1'b1);
+                check_entries("windows", 1, entries_found);
+                load_case("late_entries");
+                run_case("late_entries", 1'b1);
+                check_entries("late_entries", 9, entries_found);
+                $display("FIGURE late_entries_found %0d", entries_found);
             end
             "clamp": begin
                 load_case("clamp");
