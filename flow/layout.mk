@@ -18,7 +18,7 @@ PARTITION_VIEW_FILES := $(PARTITION_VIEWS)/cse_channel.lef \
                         $(foreach corner,$(VIEW_CORNERS),$(PARTITION_VIEWS)/cse_channel_$(corner).lib)
 
 LAYOUT_STAGES        := floorplan macros pins scan_swap pdn global_place scan_stitch place \
-                        cts global_route route final
+                        cts global_setup global_hold global_route route final
 RC_COUPLING          := flow/rc_coupling.tcl flow/rc_coupling.py flow/rc_coupling_table.tcl flow/spef.py
 LAYOUT_COMMON        := flow/load.tcl flow/settings_kit.tcl $(KIT)/kit.tcl $(LAYER_RC) flow/layer_rc_table.tcl \
                         flow/clock_rc_table.tcl $(RCX_RULES) $(RC_COUPLING)
@@ -203,8 +203,22 @@ $(foreach level,$(LEVELS),$(eval $(call rc_rules,$(level))))
 
 RC_STAMPS := $(foreach level,$(LEVELS),$(LAYOUT)/$(level)/rc.stamp)
 
-.PHONY: rc-data rc-fit rc-coupling-fit rc-report
+.PHONY: rc-data rc-fit rc-coupling-fit rc-report rc-length
 rc-data: $(RC_STAMPS)
+
+# Where the long nets' routed length and layers differ from their global
+# routes: detours, pins and short branches, layer changes and the estimate's
+# own pricing of length
+rc-length: $(RC_STAMPS)
+	$(foreach level,$(LEVELS), \
+	  KIT_VIEW=$(KIT)/kit.tcl FLOW=flow DESIGN=$(level) RESULTS=$(LAYOUT)/$(level) \
+	  PARTITION_VIEWS=$(PARTITION_VIEWS) LENGTH_DIR=$(LAYOUT)/$(level)/length \
+	  $(PLACE_ROUTE) -threads $(LAYOUT_THREADS) -no_splash -exit flow/rc_length.tcl \
+	  >$(LAYOUT)/$(level)/logs/rc_length.log 2>&1 || { tail -20 $(LAYOUT)/$(level)/logs/rc_length.log; exit 1; };)
+	python3 flow/rc_length.py --layer-rc flow/layer_rc_table.tcl --bundle u_delay_line.taps_ \
+	  $(foreach level,$(LEVELS),--level $(level) $(LAYOUT)/$(level)/rc $(LAYOUT)/$(level)/length) \
+	  >$(LAYOUT)/rc_length.txt
+	cat $(LAYOUT)/rc_length.txt
 
 # Each writes its committed table anew, which starts every layout over.
 rc-fit: $(RC_STAMPS)

@@ -20,6 +20,7 @@ CAP_SHARE = 0.90
 DELAY_TOLERANCE = 0.05
 PATH_COUNT = 500
 WINDOW_NS = 0.5
+AGREEMENT = 0.001
 
 
 def fail(message):
@@ -182,8 +183,10 @@ def main():
         within = found & (np.abs(np.where(found, arrivals, 0.0) - 1.0) <= DELAY_TOLERANCE)
         data_within = found & (np.abs(np.where(found, delays, 0.0) - 1.0) <= DELAY_TOLERANCE)
         worst = int(np.nanargmax(np.abs(arrivals - 1.0)))
+        low, middle, high = np.nanpercentile(arrivals, [5, 50, 95])
         delay_rows.append(f"{name:12s} {PATH_COUNT:6d} {int(within.sum()):6d} {int((~found).sum()):6d}   "
-                          f"{np.nanmin(arrivals):6.3f} {np.nanmax(arrivals):6.3f}   {int(data_within.sum()):9d}  "
+                          f"{np.nanmin(arrivals):6.3f} {low:6.3f} {middle:6.3f} {high:6.3f} {np.nanmax(arrivals):6.3f}   "
+                          f"{int(data_within.sum()):9d}  "
                           f"{verdict(f'rc-delay-{name}', bool(within.all()))}")
         delay_rows.append(f"{'':12s} worst: {paths[worst][0]} -> {paths[worst][1]}, ratio {arrivals[worst]:.3f}")
     report.append("")
@@ -195,8 +198,8 @@ def main():
     report.append("")
     report.append("Worst setup paths at the slow corner, delay on global routes over extracted")
     report.append("")
-    report.append(f"{'level':12s} {'paths':>6s} {'in 5%':>6s} {'lost':>6s}   {'lowest':>6s} {'highest':>6s}   "
-                  f"{'data in 5%':>9s}  verdict")
+    report.append(f"{'level':12s} {'paths':>6s} {'in 5%':>6s} {'lost':>6s}   {'lowest':>6s} {'5%':>6s} {'50%':>6s} "
+                  f"{'95%':>6s} {'highest':>6s}   {'data in 5%':>9s}  verdict")
     report.extend(delay_rows)
     report.append("")
     report.append("Clock arrival at the registers' clock pins, global routes over extracted")
@@ -214,46 +217,77 @@ def main():
     report.append("a few tens of picoseconds. Lost paths have no path between the same points")
     report.append("on the global routes. The target is every path within 5% in delay.")
 
-    # Stage margins, over the endpoints of every level
+    # Stage margins, one table for each level
     report.append("")
     report.append(f"Stage slack less sign-off slack, endpoints within {WINDOW_NS} ns of failing at sign-off")
-    report.append("")
-    report.append(f"{'stage':13s} {'margin':>6s} {'ends':>6s} {'largest':>8s} {'99%':>7s} {'all ends':>8s}  "
-                  f"{'failed':>6s}  verdict")
-    for stage in STAGES:
-        margins = set()
-        excess = []
-        excess_all = []
-        failed = 0
-        for name, layout, signoff in args.level:
+    for name, layout, signoff in args.level:
+        final = signoff_slacks(Path(signoff))
+        report.append("")
+        report.append(f"{name}")
+        report.append(f"{'stage':13s} {'margin':>6s} {'ends':>6s} {'largest':>8s} {'99%':>7s} {'all ends':>8s}  "
+                      f"{'failed':>6s}  {'verdict':8s} endpoint of the largest")
+        for stage in STAGES:
             margin, slacks = stage_slacks(Path(layout) / "rc", stage)
-            margins.add(margin)
-            final = signoff_slacks(Path(signoff))
+            excess = []
+            excess_all = []
+            failed = 0
             for endpoint, slack in slacks.items():
                 if endpoint not in final:
                     continue
                 difference = slack - final[endpoint]
                 excess_all.append(difference)
                 if final[endpoint] < WINDOW_NS:
-                    excess.append(difference)
+                    excess.append((difference, endpoint))
                 if slack >= margin and final[endpoint] < 0.0:
                     failed += 1
-        if len(margins) != 1:
-            fail(f"{stage}: the levels ran with different margins {sorted(margins)}")
-        margin = margins.pop()
-        if not excess:
-            fail(f"{stage}: no endpoint within {WINDOW_NS} ns at sign-off")
-        largest = max(excess)
-        met = failed == 0 and largest <= margin + 1e-9
-        report.append(f"{stage:13s} {margin:6.2f} {len(excess):6d} {largest:8.3f} {np.percentile(excess, 99):7.3f} "
-                      f"{max(excess_all):8.3f}  {failed:6d}  {verdict('stage-margins', met)}")
+            if not excess:
+                fail(f"{name} {stage}: no endpoint within {WINDOW_NS} ns at sign-off")
+            largest, endpoint = max(excess)
+            met = failed == 0 and largest <= margin + 1e-9
+            percentile = np.percentile([value for value, _ in excess], 99)
+            report.append(f"{stage:13s} {margin:6.2f} {len(excess):6d} {largest:8.3f} {percentile:7.3f} "
+                          f"{max(excess_all):8.3f}  {failed:6d}  {verdict('stage-margins', met):8s} {endpoint}")
     report.append("")
     report.append("Margin is the stage's setup margin in the flow. Largest is the most by which")
     report.append("an endpoint's slack at the stage exceeded its sign-off slack, over the")
-    report.append(f"endpoints within {WINDOW_NS} ns of failing at sign-off, and all ends the same over")
-    report.append("every endpoint. Failed counts endpoints that met the margin at the stage and")
-    report.append("failed at sign-off. A stage passes when none failed and its margin covers")
-    report.append("the largest excess.")
+    report.append(f"endpoints within {WINDOW_NS} ns of failing at sign-off, 99% its 99th percentile,")
+    report.append("and all ends the largest over every endpoint. Failed counts endpoints that")
+    report.append("met the margin at the stage and failed at sign-off. A stage passes when none")
+    report.append("failed and its margin covers the largest excess.")
+
+    # The global-route stage's own estimate against the report's
+    report.append("")
+    report.append("Global-route stage estimate against the estimate measured above, net for net")
+    report.append("")
+    report.append(f"{'level':12s} {'stage':>6s} {'report':>7s} {'equal':>6s} {'largest':>8s}  verdict")
+    for name, layout, _ in args.level:
+        stage_spef = Path(layout) / "global_route_estimate.spef"
+        if not stage_spef.exists():
+            fail(f"{stage_spef} is missing")
+        stage_nets = read_totals(stage_spef)
+        report_nets = read_totals(Path(layout) / "rc" / "grt_fitted.spef")
+        if not stage_nets or not report_nets:
+            fail(f"{name}: an estimate holds no net")
+        names = set(stage_nets) | set(report_nets)
+        equal = 0
+        largest = 0.0
+        for net in names:
+            ours = stage_nets.get(net)
+            theirs = report_nets.get(net)
+            if ours is None or theirs is None:
+                largest = np.inf
+                continue
+            difference = abs(ours - theirs) / max(abs(theirs), 1e-9) if theirs or ours else 0.0
+            largest = max(largest, difference)
+            if difference <= AGREEMENT:
+                equal += 1
+        report.append(f"{name:12s} {len(stage_nets):6d} {len(report_nets):7d} {equal:6d} {100 * largest:7.3f}%  "
+                      f"{verdict(f'rc-estimate-{name}', equal == len(names))}")
+    report.append("")
+    report.append("Stage counts the nets of the coupled estimate that the global-route stage")
+    report.append("wrote after its last repair, report those of the estimate above. Equal")
+    report.append(f"counts the nets present in both whose capacitance differs by {100 * AGREEMENT:.1f}% at most,")
+    report.append("and largest is the largest relative difference. Every net must agree.")
 
     text = "\n".join(report) + "\n"
     Path(args.output).write_text(text)
