@@ -119,10 +119,13 @@ global_connect
 set ::clock_tree_built 1
 read_constraints
 estimate_parasitics -placement
-repair_design -slew_margin $slew_margin
+repair_design
 
+# Repair adds to the buffering that placement timed and removes none of it.
+# Rebuilt here, a decoder's fan-out became a chain of nine buffers that cost
+# a path 2 ns after placement had timed it, beyond any stage margin.
 estimate_parasitics -placement
-with_setup_controls {repair_timing -setup -setup_margin $cts_setup_margin}
+with_setup_controls {repair_timing -setup -setup_margin $cts_setup_margin -skip_buffer_removal}
 repair_timing -hold -hold_margin $hold_margin -setup_margin $cts_setup_margin
 detailed_placement
 check_placement

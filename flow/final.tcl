@@ -19,7 +19,7 @@ read_extracted $results/route.spef
 set slow [lindex $timing_corners 0]
 if {[with_setup_controls {worst_slack -max -corner $slow}] < $final_setup_margin} {
   global_route -start_incremental
-  repair_design -slew_margin $slew_margin
+  repair_design
   with_setup_controls {repair_timing -setup -setup_margin $final_setup_margin -skip_buffer_removal}
   repair_timing -hold -hold_margin $hold_margin -setup_margin $final_setup_margin
   detailed_placement

@@ -109,6 +109,8 @@ proc open_stage {stage {corners ""}} {
   read_db $::results/$stage.odb
   read_constraints
   set_routing_layers -signal $::min_signal_layer-$::max_signal_layer
+  # The flow's own slew limit, tighter than the constraints', for repair
+  set_max_transition $::max_slew [current_design]
 }
 
 proc save_stage {stage} {
@@ -167,7 +169,8 @@ proc stage_figures {stage {extra {}}} {
     setup_tns_ns     [format %.3f $setup_tns] \
     scan_free_wns_ns [format %.3f $free_wns]]
   foreach corner $corners {
-    lappend figures hold_wns_${corner}_ns [format %.3f [worst_slack -min -corner $corner]]
+    set name [expr {$corner eq "default" ? $::corner : $corner}]
+    lappend figures hold_wns_${name}_ns [format %.3f [worst_slack -min -corner $corner]]
   }
   lappend figures \
     die_area_mm2     [format %.3f [expr {[microns [$die dx]] * [microns [$die dy]] / 1e6}]] \
@@ -183,4 +186,36 @@ proc stage_figures {stage {extra {}}} {
   }
   close $file
   puts [read [open $reports/${stage}_summary.txt]]
+}
+
+# The logic between a port and the registers that it reaches: the cells and
+# nets that the port drives through combinational cells, and the registers
+# and blocks where that ends.
+proc fanout_cone {net} {
+  set nets      [list $net]
+  set cells     {}
+  set registers {}
+  for {set index 0} {$index < [llength $nets]} {incr index} {
+    foreach iterm [[lindex $nets $index] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst   [$iterm getInst]
+      set master [$inst getMaster]
+      if {[$master isSequential] || [$master isBlock]} {
+        dict set registers [$inst getName] $inst
+        continue
+      }
+      if {[dict exists $cells [$inst getName]]} {
+        continue
+      }
+      dict set cells [$inst getName] $inst
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend nets [$output getNet]
+        }
+      }
+    }
+  }
+  return [list [dict values $cells] $nets [dict values $registers]]
 }

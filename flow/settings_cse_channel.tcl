@@ -73,6 +73,8 @@ set scan_sink           {port scan_out}
 # the west edge.
 set port_registers      {dfe_*}
 set port_depth          40.0
+set planned_fanouts     {}
+set keep_memory_registers 0
 set place_density       0.70
 set worst_paths         20
 

@@ -33,9 +33,12 @@ set antenna_pin         A
 # Timing
 # ------------------------------------------------------------------------------
 # The kit's slew limit of 2.5 ns lets its weakest gates drive long wires at
-# a cost of a nanosecond or more, so repair keeps slews under 40% of it.
+# a cost of a nanosecond or more. Every repair holds each net to 0.75 ns
+# instead, from placement on, because a weak gate with a slow edge also turns
+# the estimate's wire error into some 10 ps a femtofarad and hands it on to
+# the next gate's delay (runs record layout_global_route_estimate).
 set timing_corners      {slow_1p08V_125C fast_1p32V_m40C}
-set slew_margin         60
+set max_slew            0.75
 
 # Variation derates of the constraints, early and late
 set ocv_derate          {0.95 1.05}
@@ -68,6 +71,7 @@ set layer_adjustments {
 set sram_power_pins     {VDD! VDDARRAY!}
 set sram_ground_pins    {VSS!}
 set sram_clock_pin      A_CLK
+set sram_read_pins      A_DOUT*
 
 # ------------------------------------------------------------------------------
 # Scan

@@ -130,6 +130,21 @@ set scan_sink           {pin u_chan0 scan_in}
 set port_registers      {rpt_* ring_in_*}
 set port_depth          40.0
 
+# rpt_tready reaches the report registers through the output stage's logic
+# in 3.35 ns. That logic is kept as the placement stage built it.
+set planned_fanouts       {rpt_tready}
+
+# Placement times ideal clocks. The top's tree spans the die's height, so a
+# path from a partition's interface registers to the scheduler loses up to
+# 0.63 ns to skew and wire once the tree stands (runs record
+# layout_global_route_estimate), over the kit's placement margin.
+set place_setup_margin    0.65
+
+# Timing-driven placement drew some tone memories' read registers across
+# their memory, towards their loads, which left 0.08 pF on the read pin.
+# They keep the places beside the pins that the first placement gave them.
+set keep_memory_registers 1
+
 # The registers of each partition's outputs (cse_chan_if) stay within this
 # distance east of, and above or below, that partition's pins.
 set partition_outputs       {pss_* cand_* fetch_valid fetch_data*}
