@@ -110,10 +110,13 @@ signoff-levels: check-kit
 	$(MAKE) checks
 	$(MAKE) rc-report
 
-# One level at a time, since the top's deck alone takes most of the machine
+# Both levels side by side. The top's check takes each partition as a
+# checked block only when it finds the partition's own full sign-off run,
+# with DRC and LVS passed on the same GDS, under the build folder, which
+# signoff-levels runs first. Without that run the top checks the partitions
+# flat, which took 1.7 hours.
 drc-extra:
-	$(MAKE) drc-extra-cse_channel
-	$(MAKE) drc-extra-ocalyn_cse
+	$(MAKE) -j 2 drc-extra-cse_channel drc-extra-ocalyn_cse
 
 # ----------------------------------------------------------------------------
 # Continuous integration
