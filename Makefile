@@ -109,6 +109,7 @@ signoff-levels: check-kit
 	$(MAKE) drc-extra
 	$(MAKE) checks
 	$(MAKE) rc-report
+	$(MAKE) clock-report
 
 # Both levels side by side. The top's check takes each partition as a
 # checked block only when it finds the partition's own full sign-off run,

@@ -203,8 +203,18 @@ $(foreach level,$(LEVELS),$(eval $(call rc_rules,$(level))))
 
 RC_STAMPS := $(foreach level,$(LEVELS),$(LAYOUT)/$(level)/rc.stamp)
 
-.PHONY: rc-data rc-fit rc-coupling-fit rc-report rc-length
+.PHONY: rc-data rc-fit rc-coupling-fit rc-report rc-length clock-report
 rc-data: $(RC_STAMPS)
+
+# Insertion delay and skew of each clock at the registers of each level,
+# extracted, slow corner
+clock-report: $(RC_STAMPS)
+	$(foreach level,$(LEVELS), \
+	  KIT_VIEW=$(KIT)/kit.tcl FLOW=flow DESIGN=$(level) RESULTS=$(LAYOUT)/$(level) \
+	  PARTITION_VIEWS=$(PARTITION_VIEWS) SDC=constraints/$(level)_func.sdc LAYER_RC=$(LAYER_RC) \
+	  $(PLACE_ROUTE) -threads $(LAYOUT_THREADS) -no_splash -exit flow/clock_report.tcl \
+	  >$(LAYOUT)/$(level)/logs/clock_report.log 2>&1 || { tail -20 $(LAYOUT)/$(level)/logs/clock_report.log; exit 1; }; \
+	  echo $(level) && cat $(LAYOUT)/$(level)/rc/clock_summary.txt &&) true
 
 # Where the long nets' routed length and layers differ from their global
 # routes: detours, pins and short branches, layer changes and the estimate's
