@@ -361,18 +361,13 @@ Weak sector through two paths   a sector 6 dB below the strongest of its    refe
                                 site, through two paths, is missing from    site_table
                                 the candidate at 117 of 200 sites at
                                 THRESH 0x0140 (Design Review, W6)
-Wire capacitance estimate       51.0% (partition) and 46.8% (top) of nets   make rc-report in
-after global route              of 100 µm or more within 10% of             release_1_1
+Wire capacitance estimate       57.4% (partition) and 53.9% (top) of nets   make rc-report in
+after global route              of 100 µm or more within 10% of             release_1_2
                                 extraction, against 90%
-Path delay estimate after       499 of the 500 worst setup paths within 5%  make rc-report in
-global route                    at each level, against 500                  release_1_1
-Stage setup margins             held at placement, global route and         make rc-report in
-                                detailed route; after the clock tree the    release_1_1
-                                top's ``rpt_tdata[28]`` exceeded its
-                                sign-off slack by 0.331 ns against a
-                                margin of 0.17 ns; no endpoint that met a
-                                margin failed at sign-off
 ==============================  ==========================================  ======================
 
-The last three items concern the flow's estimates and not the signed-off
-layout, whose timing is judged on extracted wires.
+The last item concerns the flow's estimates and not the signed-off layout,
+whose timing is judged on extracted wires. The delay estimate after global
+route (every one of the 500 worst setup paths within 5% at both levels) and
+the stage setup margins (no endpoint over its stage's margin at either
+level) hold in release 1.2.

@@ -805,7 +805,7 @@ Figures 1 and 2 show the routed layouts of the same run, drawn by
    :width: 100%
    :alt: routed top level with four partitions on the west and the top's strip on the east
 
-   Figure 1. Top level, north up (run repair_slew_margin). The partitions
+   Figure 1. Top level, north up (run release_1_2). The partitions
    stack on the west with ``u_chan0`` at the south, and the tone memories
    stand at the north end of the strip on the east.
 
@@ -813,7 +813,7 @@ Figures 1 and 2 show the routed layouts of the same run, drawn by
    :width: 100%
    :alt: routed partition with its two SRAMs at the north edge
 
-   Figure 2. Partition, north up (run repair_slew_margin). The history SRAM
+   Figure 2. Partition, north up (run release_1_2). The history SRAM
    lies at the west end of the north edge and the queue SRAM at the east end.
 
 7.4 Pins
@@ -936,20 +936,42 @@ layer 2:1, which no per-layer value follows. The last estimate of the
 global-route stage, the stage's timing and the report therefore take a
 ground value and a coupling value for each layer, the coupling weighted by
 the global route's track usage in the gcells that a net crosses. The values
-below were fitted in the same way on the routed layouts of both levels and
-are generated into the flow with their generator. Repair at global route
-still uses the per-layer table, because a net's estimate read back from a
-file makes repair treat it as extracted.
+below were fitted in the same way on the routed layout of each level alone,
+because the detailed router keeps fewer of the top's global routes on
+Metal5 and its wires run closer together, and are generated into the flow
+with their generator. Repair at global route still uses the per-layer
+table, because a net's estimate read back from a file makes repair treat
+it as extracted.
 
-=========  ==================  =====================
-Layer      Ground (fF/µm)      Coupling at full
-                               usage (fF/µm)
-=========  ==================  =====================
-Metal2     0.184               0.046
-Metal3     0.107               0.115
-Metal4     0.122               0.054
-Metal5     0.140               0.003
-=========  ==================  =====================
+=========  ===========================  ===========================
+Layer      Partition, ground and        Top, ground and coupling
+           coupling at full usage       at full usage
+           (fF/µm)                      (fF/µm)
+=========  ===========================  ===========================
+Metal2     0.150, 0.000                 0.167, 0.000
+Metal3     0.096, 0.162                 0.142, 0.123
+Metal4     0.128, 0.042                 0.154, 0.000
+Metal5     0.113, 0.011                 0.175, 0.000
+=========  ===========================  ===========================
+
+The global-route stage times and repairs setup in a session of the slow
+corner alone. There the router's estimate follows each route as taut
+wires, the estimate that the table was fitted on and that the report
+measures. A session with both corners prices the routes from gcell centres,
+about a fifth higher at the median. Hold is repaired in a session of both
+corners, since it must keep the slow corner's setup, and a last session of
+the slow corner repairs setup only where the hold buffers took an endpoint
+below the margin. The stage writes its last estimate, and the report
+compares it with its own net for net.
+
+Every repair holds each net to a 0.75 ns edge, from placement on, against
+the kit's limit of 2.5 ns. A gate of drive 1 turns each femtofarad of wire
+error into about 10 ps of delay and as much of edge at a slow edge, and
+hands it on to the next gate, which left the worst paths outside 5% of
+their extracted delay. Repairs after placement add buffers and remove
+none, and the logic between ``rpt_tready`` and the report registers is kept
+as placement built it, so that later stages change only its wires and
+clocks.
 
 The router keeps other wires further from clock wires than from signal
 wires. Clock nets therefore extract at about 0.8 of the layers' values on
@@ -971,28 +993,25 @@ Wire capacitance ratio, placement      0.800
 
 Each stage repairs setup to a margin. A stage's margin is meant to cover the
 largest amount by which an endpoint's slack at that stage exceeded its slack
-at sign-off, over the endpoints of both levels that are within 0.5 ns of
+at sign-off, over the endpoints of its level that are within 0.5 ns of
 failing at sign-off. With such a margin no endpoint that passes the stage
 fails at sign-off, as long as the design is not more than 0.5 ns tighter
-than the one measured. The margins below are the largest excess of the runs
-up to margins_2, rounded up. On margins_2 the top's ``rpt_tdata[12]``
-exceeded the first three, because the global routes priced the clock tree
-late and moved both the reference register of its input budget and its
-capture edge. With the tree priced apart every stage's largest excess stayed
-under its margin on clock_3 and clock_4. On the release layout, whose top
-holds the equalizer's estimate, ``rpt_tdata[57]`` exceeds the clock tree's
-margin by 0.033 ns: repair at global route removed the buffer behind the
-gate that drives its 0.053 pF wire. No endpoint that met a margin failed at
-sign-off in any run.
+than the one measured. The margins were set from the largest excess of
+earlier runs, rounded up. Placement times ideal clocks, and the top's tree
+spans the die's height, so paths from a partition's interface registers to
+the scheduler lost up to 0.63 ns to skew once the tree stood, and the top's
+placement margin is 0.65 ns. The largest excess of the release run is given
+below for each level. No endpoint that met a margin failed at sign-off.
 
-=================  ========  ==========  ==========  ===========
-Stage              Margin    margins_2   clock_4     release_1_0
-=================  ========  ==========  ==========  ===========
-Placement          0.37 ns   0.451 ns    0.163 ns    0.303 ns
-Clock tree         0.17 ns   0.342 ns    0.073 ns    0.203 ns
-Global route       0.17 ns   0.191 ns    0.032 ns    0.129 ns
-Detailed route     0.01 ns   -0.004 ns   -0.002 ns   -0.004 ns
-=================  ========  ==========  ==========  ===========
+=================  ==================  ==================
+Stage              Partition, margin   Top, margin and
+                   and excess          excess
+=================  ==================  ==================
+Placement          0.37, 0.047 ns      0.65, 0.311 ns
+Clock tree         0.17, 0.002 ns      0.17, 0.051 ns
+Global route       0.17, 0.018 ns      0.17, 0.032 ns
+Detailed route     0.01, -0.009 ns     0.01, -0.002 ns
+=================  ==================  ==================
 
 The hand-off timing model of the top and flat timing of both netlists differ
 in two ways that can only lower the model's slack. The model's port budgets

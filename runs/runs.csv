@@ -58,3 +58,24 @@ eco_late_entries,cse_channel,final,0.263,0.000,0.091,43,0,795814,48657,late-entr
 eco_late_entries,ocalyn_cse,final,0.170,0.000,0.098,3779,0,724479,43060,late-entry change with each partition's output registers kept within 80 um of its pins; no edge short of tracks
 release_1_1,cse_channel,final,0.263,0.000,0.091,43,0,795814,48657,make signoff from a clean clone of d220c1b (release 1.1 in the patched copy); SIGNOFF PASS; sign-off setup +0.282 hold +0.100
 release_1_1,ocalyn_cse,final,0.170,0.000,0.098,3779,0,724479,43060,late-entry change; SIGNOFF PASS; sign-off setup +0.199 hold +0.116; flat timing setup +0.170 hold +0.074; delay 499 of 500 at both levels
+fold_1_1,cse_channel,final,0.263,0.000,0.091,43,0,795814,48657,release 1.1 folded into the tree; netlists equal release 1.1's (SHA-256); layout and wire report equal release_1_1
+fold_1_1,ocalyn_cse,final,0.170,0.000,0.098,3779,0,724479,43060,release 1.1 folded into the tree; same figures as release_1_1
+gr_sessions_1,cse_channel,final,0.248,0.000,0.074,32,0,,45805,global-route stage in three sessions; hold at the fast corner alone (runs record layout_global_route_estimate)
+gr_sessions_1,ocalyn_cse,final,-0.413,,0.091,1170,0,,40828,hold at the fast corner alone put 1095 hold buffers on paths without the slow corner; stage -0.863; a tone-memory read register crossed its memory
+fanout_region,ocalyn_cse,global_route,,,,,,,,rpt_tready logic in a band beside the report registers and read-register regions; global route failed with 1814 edges short of tracks
+memory_regions,ocalyn_cse,place,,,,791,,,36820,read-register regions alone; 791 gcells short of tracks at placement
+gr_sessions_2,cse_channel,final,0.248,0.000,0.066,32,0,,45802,hold with both corners; sign-off setup +0.303 hold +0.080; delay 500 of 500
+gr_sessions_2,ocalyn_cse,final,0.173,0.000,0.072,955,0,,39981,rpt_tready logic kept from placement; sign-off setup +0.191 hold +0.092; delay 492 of 500; placement excess 0.375
+clock_refit,ocalyn_cse,final,-0.717,,0.104,1113,0,,40546,clock ratios fitted again; a tone-memory read register drawn across its memory by timing-driven placement
+memory_keep,cse_channel,final,-0.110,,0.132,19,0,,45340,read registers kept at their pins at both levels; the history memory's read paths lost 0.39 ns
+slew_route,cse_channel,final,0.276,0.000,0.091,26,0,,46323,0.75 ns edge in the global-route stage; sign-off setup +0.310 hold +0.101; delay 500 of 500
+slew_route,ocalyn_cse,final,0.135,0.000,0.062,943,0,,39637,top read registers kept; sign-off setup +0.157 hold +0.078; delay 500 of 500; a fan-out rebuilt as a chain of nine buffers after the clock tree, placement excess 2.324
+no_buffer_removal,cse_channel,final,0.281,0.000,0.092,22,0,,45957,no buffer removed after placement; sign-off setup +0.316 hold +0.104
+no_buffer_removal,ocalyn_cse,final,0.066,0.000,0.053,884,0,,40254,sign-off setup +0.178 hold +0.081; excess 0.399 and 0.279 at placement and clock tree
+slew_all,cse_channel,final,0.377,0.000,0.080,32,0,,46682,0.75 ns edge from placement on; sign-off setup +0.460 hold +0.108
+slew_all,ocalyn_cse,final,0.158,0.000,0.093,970,0,,40367,sign-off setup +0.164 hold +0.086; placement excess 0.632 from clock skew
+place_margin,ocalyn_cse,final,0.190,0.000,0.085,896,0,,40002,top placement margin 0.65 ns; sign-off setup +0.207 hold +0.094; every stage within its margin at both levels
+long_net_spacing,cse_channel,final,0.293,0.000,0.078,54,0,,46897,twice the spacing on 3475 nets of 100 um; capacitance 55.0%; sign-off setup +0.424 hold +0.087; dropped
+long_net_spacing,ocalyn_cse,final,0.038,0.000,0.056,2065,0,,40882,twice the spacing on 3956 nets; capacitance 39.4%; layout 14 min; sign-off setup +0.101 hold +0.063; delay 494 of 500; dropped
+coupling_per_level,cse_channel,final,0.377,0.000,0.080,32,0,,46682,ground and coupling values fitted to each level; capacitance 57.4%; delay 500 of 500; layout as place_margin
+coupling_per_level,ocalyn_cse,final,0.190,0.000,0.085,896,0,,40002,capacitance 53.9%; delay 500 of 500
