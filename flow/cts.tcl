@@ -32,6 +32,36 @@ clock_tree_synthesis \
   -sink_clustering_size $clock_cluster_size \
   -max_skew             $clock_max_skew
 
+# ------------------------------------------------------------------------------
+# Roots at the clock pins
+# ------------------------------------------------------------------------------
+# The buffer that a clock port drives stands beside the pin, so that the port
+# drives a short wire. A timing model of the level takes the pin as one
+# lumped load, and with the root 571 um away the top's model saw its clock
+# 15 ps late, which made the model optimistic by that much.
+set core [$block getCoreArea]
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set loads [lmap iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set iterm
+  }]
+  set root [[lindex $loads 0] getInst]
+  if {[llength $loads] != 1 || [lsearch -exact $kit_clock_buffers [[$root getMaster] getName]] < 0} {
+    continue
+  }
+  set pin    [$bterm getBBox]
+  set master [$root getMaster]
+  set x [expr {min(max([$pin xCenter], [$core xMin]), [$core xMax] - [$master getWidth])}]
+  set y [expr {min(max([$pin yCenter], [$core yMin]), [$core yMax] - [$master getHeight])}]
+  $root setLocation $x $y
+  $root setPlacementStatus PLACED
+  puts [format "clock root: %s beside the pin %s" [$root getName] [$bterm getName]]
+}
+
 # Each memory gets a buffer of its own beside its clock pin, a sibling of
 # the nearest leaf buffer of its clock whose input net has room under the
 # fanout limit. The memory then sees about the latency of the registers
