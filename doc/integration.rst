@@ -361,7 +361,7 @@ Weak sector through two paths   a sector 6 dB below the strongest of its    refe
                                 site, through two paths, is missing from    site_table
                                 the candidate at 117 of 200 sites at
                                 THRESH 0x0140 (Design Review, W6)
-Wire capacitance estimate       57.4% (partition) and 53.9% (top) of nets   make rc-report in
+Wire capacitance estimate       57.3% (partition) and 50.3% (top) of nets   make rc-report in
 after global route              of 100 µm or more within 10% of             release_1_2
                                 extraction, against 90%
 ==============================  ==========================================  ======================

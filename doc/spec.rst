@@ -874,6 +874,12 @@ registers see the same mean clock arrival, from which the port budgets are
 counted. The SRAM clock pins are joined to the tree after it has been built
 for the registers. The ring clock has a tree of its own to the five ring nodes.
 
+At both levels the root buffer of each clock stands beside the clock's pin,
+so that the port drives a short wire. A timing model of a level takes the
+pin as one lumped load, and with the root 571 µm away the top's hand-off
+model saw its clock 15 ps late and was up to 21 ps optimistic at the DFE
+inputs.
+
 10 Scan
 =======
 
@@ -1007,10 +1013,10 @@ below for each level. No endpoint that met a margin failed at sign-off.
 Stage              Partition, margin   Top, margin and
                    and excess          excess
 =================  ==================  ==================
-Placement          0.37, 0.047 ns      0.65, 0.311 ns
-Clock tree         0.17, 0.002 ns      0.17, 0.051 ns
-Global route       0.17, 0.018 ns      0.17, 0.032 ns
-Detailed route     0.01, -0.009 ns     0.01, -0.002 ns
+Placement          0.37, 0.046 ns      0.65, 0.322 ns
+Clock tree         0.17, 0.002 ns      0.17, 0.075 ns
+Global route       0.17, 0.007 ns      0.17, 0.034 ns
+Detailed route     0.01, -0.010 ns     0.01, -0.005 ns
 =================  ==================  ==================
 
 The hand-off timing model of the top and flat timing of both netlists differ

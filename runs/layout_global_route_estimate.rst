@@ -165,14 +165,32 @@ fell to +0.101 and +0.063 ns and six of its 500 paths left 5%. The rule was
 dropped.
 
 Fitting the ground and coupling values to each level alone (run
-coupling_per_level) raised the shares to 57.4% and 53.9% on the same
-layout, which those values do not change, and kept every path within 5%.
+coupling_per_level) raised the shares to 57.4% and 53.9% on the layout
+they were fitted on, which those values do not change, and kept every path
+within 5%. On the next layout (root_at_pin) the same values gave 57.3% and
+50.3%.
 The detailed router keeps 40% of the top's global-route Metal5 length on
 Metal5 against 76% at the partition, and the top's extracted capacitance
 per routed micron is higher (Metal3 0.175 against 0.152 fF/µm), so one
 table priced the partition high and the top low.
 
-6 Runs
+6 Clock Roots and the Hand-off Model
+====================================
+
+On the layout of coupling_per_level ``make handoff`` failed one of its own
+checks: the top's timing model gave the setup slack of the 68 DFE inputs up
+to 0.0214 ns above flat timing at the slow corner, against the allowed
+0.020 ns. The model is built correctly. It takes the ``clk`` pin as one
+lumped load and times the tree from an ideal edge there, while flat timing
+drives the pin's wire through its resistance. The tree builder had left
+the top's root buffer 571 µm from its pin (33 µm in release 1.0, 163 µm in
+release 1.1) and the partition's 607 µm from its own (105 µm and 529 µm),
+so the pin nets held 73 fF. For ``dfe1_i[4]`` the top's pin gave 15.4 ps
+of the gap and the partition's pin 7.1 ps. Each clock's root buffer now
+stands beside its pin after the tree is built (run root_at_pin), and the
+model lies within -0.191 to +0.007 ns of flat timing on every port.
+
+7 Runs
 ======
 
 Each run rebuilt both levels from the netlists of release 1.1 with the
@@ -209,25 +227,28 @@ place_margin         top placement margin 0.65 ns           +0.460 +0.108,      
 long_net_spacing     twice the spacing on long nets         +0.424 +0.087,      500, 494    55.0, 39.4    not measured
                                                             +0.101 +0.063
 coupling_per_level   values fitted to each level            as place_margin     500, 500    57.4, 53.9    within every margin
+root_at_pin          clock roots beside their pins          +0.412 +0.104,      500, 500    57.3, 50.3    within every margin
+                                                            +0.175 +0.115
 ===================  =====================================  ==================  ==========  ============  ====================
 
-The flow of the release is that of coupling_per_level. Its stage excesses
-were, at the partition, 0.047, 0.002, 0.018 and -0.009 ns at placement,
-clock tree, global route and detailed route, and at the top 0.311, 0.051,
-0.032 and -0.002 ns. The delay ratios lay within 0.989 to 1.014 at the
-partition and 0.993 to 1.034 at the top (5%, 50% and 95%: 0.993, 1.000,
-1.009 and 1.004, 1.016, 1.026).
+The flow of the release is that of root_at_pin, whose ground and coupling
+values were fitted on the layout of coupling_per_level, so its capacitance
+figures come from a layout that the values were not fitted on. Its stage
+excesses were, at the partition, 0.046, 0.002, 0.007 and -0.010 ns at
+placement, clock tree, global route and detailed route, and at the top
+0.322, 0.075, 0.034 and -0.005 ns. The delay ratios lay within 0.990 to
+1.017 at the partition and 1.004 to 1.034 at the top (5%, 50% and 95%:
+0.995, 1.001, 1.010 and 1.009, 1.016, 1.023).
 
-7 Not Checked
+8 Not Checked
 =============
 
 - Every setting was built once. Repair outcomes vary with small changes
   upstream, as clock_refit showed, and the margins rest on these runs and
   the release run.
-- The clock ratios were not fitted again: on place_margin the top's clock
-  arrival on global routes is 2.8% late at the median, within the paths'
-  5%.
-- The capacitance bar of 90% stays missed. The per-layer values alone
-  bring 46.2% and 41.3% of the nets within 10%.
+- The clock ratios were not fitted again, since fitting them on
+  gr_sessions_2 moved a read register across its memory (clock_refit).
+- The capacitance bar of 90% stays missed. On root_at_pin the per-layer
+  values alone bring 46.0% and 39.1% of the nets within 10%.
 - The analysis of Section 3 was made on release 1.1's layout, and the
   length measurement of Section 5 on the same layout.

@@ -79,3 +79,5 @@ long_net_spacing,cse_channel,final,0.293,0.000,0.078,54,0,,46897,twice the spaci
 long_net_spacing,ocalyn_cse,final,0.038,0.000,0.056,2065,0,,40882,twice the spacing on 3956 nets; capacitance 39.4%; layout 14 min; sign-off setup +0.101 hold +0.063; delay 494 of 500; dropped
 coupling_per_level,cse_channel,final,0.377,0.000,0.080,32,0,,46682,ground and coupling values fitted to each level; capacitance 57.4%; delay 500 of 500; layout as place_margin
 coupling_per_level,ocalyn_cse,final,0.190,0.000,0.085,896,0,,40002,capacitance 53.9%; delay 500 of 500
+root_at_pin,cse_channel,final,0.305,0.000,0.076,35,0,,46698,each clock's root buffer beside its pin; sign-off setup +0.412 hold +0.104; delay 500 of 500; capacitance 57.3%
+root_at_pin,ocalyn_cse,final,0.074,0.000,0.095,878,0,,39872,sign-off setup +0.175 hold +0.115; hand-off model within -0.191 to +0.007 ns of flat timing; capacitance 50.3%
