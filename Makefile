@@ -123,8 +123,10 @@ drc-extra:
 # Continuous integration
 # ----------------------------------------------------------------------------
 
+# The benches of both levels run side by side, four threads each, since
+# their mutants take most of the time.
 check-levels: check-kit
-	$(MAKE) $(addprefix function-,$(LEVELS))
+	$(MAKE) -j 2 $(addprefix function-,$(LEVELS))
 	$(MAKE) $(addprefix synth-,$(LEVELS))
 	$(MAKE) layout
 	$(MAKE) $(addprefix early-,$(LEVELS))
