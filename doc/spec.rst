@@ -1027,11 +1027,16 @@ register shares with the reference register: at most 10% of that path under
 the 5% early and late derates, or 0.22 ns of the 2.22 ns mean clock arrival
 at the slow corner. The top's timing also derates the partitions' arcs a
 second time although their views already carry the 5%, which costs another
-5% of a partition clock-to-output arc of up to 2.8 ns, or 0.14 ns. Only
-interpolation of the model's tables can raise its slack, by 11 ps at most in
-the runs of the hand-off record. Each port's setup and hold slack in the
-model must therefore lie between 0.36 ns below and 0.02 ns above the flat
-slack at every corner.
+5% of a partition clock-to-output arc of up to 2.8 ns, or 0.14 ns. Two
+effects can raise the model's slack. Interpolation of the model's tables
+gave 11 ps at most in the runs of the hand-off record. The model also takes
+each clock pin as one lumped load timed from an ideal edge, which makes the
+clock late in the model by the pin wire's delay and slew at its first
+buffer: 22 ps at the DFE inputs when the top's root buffer stood 571 µm
+from its pin, a few picoseconds with the root beside the pin, where Section
+9 places it. Each port's setup and hold slack in the model must therefore
+lie between 0.36 ns below and 0.02 ns above the flat slack at every
+corner.
 
 The correlation bars are given in Section 12, and the measured correlation in
 the README.

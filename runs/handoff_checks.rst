@@ -73,6 +73,18 @@ flat, 0.578 ns in the top's session and 0.528 ns in the model. The reference
 register moves with the corner, from ``u_chan1`` at slow and ``u_chan0`` at
 typical to ``u_report`` at fast.
 
+In release 1.2 the check first failed on the layout of run coupling_per_level
+(runs record layout_global_route_estimate): the setup slack of all 68 DFE
+inputs lay up to 0.0214 ns above flat timing at slow_1p08V_125C, 30 ports
+over the 0.020 ns allowed. The model takes the ``clk`` pin as one lumped
+load and times the tree from an ideal edge there, while flat timing drives
+the pin's wire through its resistance. The tree builder had left the top's
+root buffer 571 µm from its pin and the partition's 607 µm from its own,
+and the two pins gave 15.4 and 7.1 ps of the gap on ``dfe1_i[4]``. Interpolation
+of the tables, which the allowance counted, gave about -2 ps. With each
+clock's root buffer beside its pin (run root_at_pin) the model lay within
+-0.191 to +0.007 ns of flat timing on every port and corner.
+
 Abstracts against layouts
 =========================
 
