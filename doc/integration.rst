@@ -14,16 +14,16 @@ hardened ``cse_channel`` partitions, twelve SRAMs and the top's own logic.
 Its west edge is turned toward the digital front end (DFE), and it reports to
 the scanner's processor over AXI4-Stream from its east edge. The outline was
 fixed at RTL freeze and is given below as the sign-off of the release run
-of release 1.1 at commit d220c1b (run release_1_1) measured it.
+of release 1.2 at commit 80cadfc (run release_1_2) measured it.
 
 ===================  ================================  ==================
 Item                 Value                             Run
 ===================  ================================  ==================
-Block outline        2,936.64 x 2,351.16 µm,           release_1_1
+Block outline        2,936.64 x 2,351.16 µm,           release_1_2
                      6.905 mm², aspect ratio 1.25
-Partition outline    2,355.84 x 567.00 µm, four        release_1_1
+Partition outline    2,355.84 x 567.00 µm, four        release_1_2
                      stacked on the west edge
-Placed cells         43,060 in the top, 48,657 in      release_1_1
+Placed cells         39,872 in the top, 46,698 in      release_1_2
                      each partition
 ===================  ================================  ==================
 
@@ -128,10 +128,10 @@ within 3%.
 ===================  ================  =======  ==========================
 Figure               Value             Limit    Run
 ===================  ================  =======  ==========================
-Drop in a partition  0.114% (1.4 mV)   2.0%     release_1_1, sign-off
-Drop at the top      0.164% (2.0 mV)   1.0%     release_1_1, sign-off
-Both levels          0.278% (3.3 mV)   3%
-Power, typical       307.7 mW          none     release_1_1, sign-off,
+Drop in a partition  0.098% (1.2 mV)   2.0%     release_1_2, sign-off
+Drop at the top      0.172% (2.1 mV)   1.0%     release_1_2, sign-off
+Both levels          0.270% (3.2 mV)   3%
+Power, typical       295.3 mW          none     release_1_2, sign-off,
                                                 its own workload
 ===================  ================  =======  ==========================
 
@@ -150,20 +150,20 @@ The typical corner is timed by sign-off only.
 =========  ===============  ============  ==================
 Clock      Corner           Mean arrival  Port registers
 =========  ===============  ============  ==================
-``clk``    slow_1p08V_125C  2.402 ns      2.353 to 2.456 ns
-``clk``    typ_1p20V_25C    1.480 ns
-``clk``    fast_1p32V_m40C  0.955 ns      0.929 to 0.997 ns
-ring_clk   slow_1p08V_125C  1.245 ns      1.241 to 1.242 ns
-ring_clk   typ_1p20V_25C    0.775 ns
-ring_clk   fast_1p32V_m40C  0.509 ns      0.501 to 0.513 ns
+``clk``    slow_1p08V_125C  2.194 ns      2.162 to 2.298 ns
+``clk``    typ_1p20V_25C    1.364 ns
+``clk``    fast_1p32V_m40C  0.899 ns      0.878 to 0.949 ns
+ring_clk   slow_1p08V_125C  1.385 ns      1.385 to 1.406 ns
+ring_clk   typ_1p20V_25C    0.863 ns
+ring_clk   fast_1p32V_m40C  0.575 ns      0.569 to 0.585 ns
 =========  ===============  ============  ==================
 
 The mean arrivals are those of the top's sign-off and the port registers'
 range is that of flat timing of both netlists, both in the release run at
-commit d220c1b. At the slow corner the top's sign-off, which times the
+commit 80cadfc. At the slow corner the top's sign-off, which times the
 partitions through their views, puts the registers on the block's ports
-within 0.034 ns of the mean arrival, and the skew over all of the top's
-registers at 0.159 ns. The port budgets count from the mean arrival,
+within 0.033 ns of the mean arrival, and the skew over all of the top's
+registers at 0.173 ns. The port budgets count from the mean arrival,
 not from the clock pin. The chip's clock tree should therefore deliver
 ``clk`` to the DFE and to the report receiver one mean insertion delay after
 it reaches the block's ``clk`` pin. A clock that reaches the DFE or the
@@ -326,10 +326,11 @@ marker. Fill on TopMetal2 between the block's straps keeps the TM2.bR
 spacing wherever a fill shape is wider than 5 µm.
 
 Fill adds coupling capacitance to every signal wire, which the sign-off
-timing did not include. The block's smallest slack is +0.199 ns for setup at
-the slow corner and +0.116 ns for hold at the fast corner, both at the top
-(release run at commit d220c1b). In a partition they are +0.282 ns and
-+0.100 ns. After fill the block must be
+timing did not include. The block's smallest slack is +0.175 ns for setup at
+the slow corner and +0.115 ns for hold at the fast corner, both at the top
+(release run at commit 80cadfc). In a partition they are +0.412 ns and
++0.104 ns. Flat timing of both netlists gives +0.074 ns and +0.044 ns.
+After fill the block must be
 extracted again with its fill and timed at both corners.
 
 10 Test
