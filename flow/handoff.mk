@@ -45,7 +45,7 @@ handoff_run = mkdir -p $(HANDOFF_LOGS) && \
 # Both come from the final DEF in a session of the open tools, as sign-off
 # reads and extracts it.
 define handoff_extract_rules
-$(HANDOFF_WORK)/extract_$(1).done: $(handoff_layouts) flow/handoff_extract.tcl $(LAYER_RC)
+$(HANDOFF_WORK)/extract_$(1).done: $(handoff_layouts) flow/handoff_extract.tcl flow/signoff_rc.tcl $(LAYER_RC)
 	@mkdir -p $(HANDOFF_WORK)
 	$$(call handoff_run,$(OPENROAD),$(1),flow/handoff_extract.tcl,extract_$(1))
 	@touch $$@

@@ -58,6 +58,13 @@ check-stage-$(1):
 	  $(PLACE_ROUTE) -threads 4 -no_splash -exit scripts/stage_netlist.tcl \
 	  >$(CHECKS)/stage/$(1)/stage.log 2>&1 || { tail -20 $(CHECKS)/stage/$(1)/stage.log; exit 1; }
 	@test -s $(CHECKS)/stage/$(1)/netlist.v || { echo "checks: no netlist written for $(1)"; exit 1; }
+	@rm -f $(CHECKS)/stage/$(1)/extracted_*.spef
+	@$$(if $$(filter $$(STAGE_$(1)),$(EXTRACTED)), \
+	  KIT_VIEW=$(KIT)/kit.tcl FLOW=flow DESIGN=$(1) RESULTS=$(LAYOUT)/$(1) OUT=$(CHECKS)/stage/$(1) \
+	  STAGE_DEF=$(LAYOUT)/$(1)/$$(STAGE_$(1)).def LAYER_RC=$(LAYER_RC) RCX_RULES=$(RCX_RULES) \
+	  PARTITION_VIEWS=$(PARTITION_VIEWS) \
+	  $(OPENROAD) -threads 4 -no_splash -exit scripts/stage_extract.tcl \
+	  >$(CHECKS)/stage/$(1)/extract.log 2>&1 || { tail -20 $(CHECKS)/stage/$(1)/extract.log; exit 1; },true)
 endef
 $(foreach level,$(LEVELS),$(eval $(call stage_rules,$(level))))
 
@@ -119,8 +126,10 @@ FLAT_MODES   := func shift
 FLAT_CORNERS := slow_1p08V_125C fast_1p32V_m40C
 FLAT         := $(CHECKS)/flat_timing
 
-# Extracted wires are read from the copy that the flow scaled for the corner.
-flat_spef = $(if $(filter $(STAGE_$(1)),$(EXTRACTED)),$(LAYOUT)/$(1)/$(STAGE_$(1))_$$corner.spef,$(SPEF_$(1)))
+# Routed stages are read as sign-off extracts them, in the open tools, since
+# the router's own extraction differs from it by several percent a net. The
+# flow's extraction gave 0.04 ns less slack on the worst path of release 1.2.
+flat_spef = $(if $(filter $(STAGE_$(1)),$(EXTRACTED)),$(CHECKS)/stage/$(1)/extracted_$$corner.spef,$(SPEF_$(1)))
 
 flat-timing: $(addprefix check-stage-,$(LEVELS))
 	@rm -rf $(FLAT)
