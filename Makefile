@@ -8,7 +8,7 @@ BUILD       := build
 KIT         := $(BUILD)/kit
 SIGNOFF_OUT ?= $(BUILD)/signoff
 
-.PHONY: all kit check-kit check check-levels flow-results signoff signoff-levels drc-extra clean \
+.PHONY: all kit check-kit check check-levels check-flow flow-results signoff signoff-levels drc-extra clean \
         $(addprefix synth-,$(LEVELS)) $(addprefix early-,$(LEVELS)) \
         $(addprefix function-,$(LEVELS)) $(addprefix signoff-,$(LEVELS)) \
         $(addprefix drc-extra-,$(LEVELS))
@@ -74,9 +74,13 @@ include flow/handoff.mk
 # Sign-off
 # ----------------------------------------------------------------------------
 
+FUNCTION_JOBS_cse_channel := 2
+FUNCTION_JOBS_ocalyn_cse  := 5
+
 define signoff_rules
 function-$(1):
-	signoff run signoff/$(1).toml --only lock,design,bench,coverage,mutants -j 4 --out $(SIGNOFF_OUT)/$(1).function
+	signoff run signoff/$(1).toml --only lock,design,bench,coverage,mutants -j $(FUNCTION_JOBS_$(1)) \
+	  --out $(SIGNOFF_OUT)/$(1).function
 
 early-$(1): $(BUILD)/synth/$(1)/synth.v $$(PLACED_DEF_$(1))
 	signoff run signoff/$(1).toml --early $$(PLACED_DEF_$(1)) --out $(SIGNOFF_OUT)/$(1).early
@@ -123,10 +127,13 @@ drc-extra:
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-# The benches of both levels run side by side, four threads each, since
-# their mutants take most of the time.
+# The benches, coverage and mutants of both levels run beside the flow, since
+# the top's mutants take most of the time. Their threads (two and five)
+# and the flow's eight fill the machine's fifteen cores.
 check-levels: check-kit
-	$(MAKE) -j 2 $(addprefix function-,$(LEVELS))
+	$(MAKE) -j 3 $(addprefix function-,$(LEVELS)) check-flow
+
+check-flow:
 	$(MAKE) $(addprefix synth-,$(LEVELS))
 	$(MAKE) layout
 	$(MAKE) $(addprefix early-,$(LEVELS))
