@@ -1,0 +1,104 @@
+.. ===========================================================================
+.. signoff_kit_liberty.rst : flat timing against sign-off, Liberty and wires
+.. ===========================================================================
+
+==========================================================
+ Flat Timing Against Sign-off: Cell Library and Extraction
+==========================================================
+
+1 Finding
+=========
+
+In release 1.2 (run release_1_2, commit 80cadfc) flat timing of both
+netlists gave a worst setup slack of +0.074 ns, where the top's own
+sign-off gave +0.175 ns. The worst flat path runs inside the top, from
+``u_equalizer.lane_x0_now[2]`` to ``g_lane[17].u_lane.imag_sum[19]``, and
+the top's sign-off gives that endpoint +0.324 ns. The clock arrivals of
+both ends agree within 25 ps in the two analyses. The data path does not:
+it took 5.546 ns in sign-off and 5.782 ns in flat timing, with the same
+cells and routes. Every net on it read 5% to 10% more load in flat timing.
+The lines below are the path's third net in both analyses::
+
+    sign-off   _33923_/X  0.019   0.285   0.361   (cap pF, slew, delay ns)
+    flat       _33923_/X  0.021   0.303   0.379
+
+2 Cause
+=======
+
+The path was timed again in flat timing with one input changed at a time,
+on the layouts of the release run. Two inputs differed from sign-off.
+
+* Cell library. The flow, the hand-off views and the project's own checks
+  read the kit's standard-cell Liberty (``libs.ref``, revision 0.1.4).
+  Sign-off read, by default, an older copy of it (revision 0.1.3) that is
+  installed with the open flow. Nine in ten values of their delay and
+  slew tables agree within 0.05%, and 55 values of flip-flops' setup and
+  hold tables differ by up to 10%. Their input pins differ more: revision 0.1.4 gives each
+  pin's capacitance as a range, and setup is timed with its upper end,
+  while revision 0.1.3 gives one value near its middle. On net ``_09790_``
+  the pins load 0.0090 to 0.0121 pF in one and 0.0103 to 0.0108 pF in the
+  other.
+* Extraction. The flat check read the flow's extracted SPEF, written by the
+  router's own extraction, where sign-off extracts in the open tools from
+  the kit's rules with the technology LEF's cut resistances. The two differ
+  by several percent a net.
+
+The table below gives the endpoint's slack for each pair of inputs (ns,
+func, slow_1p08V_125C).
+
+=====================================  ====================  ======
+Analysis                               Wires                 Slack
+=====================================  ====================  ======
+Top's sign-off, revision 0.1.3         sign-off extraction   +0.324
+Flat timing, revision 0.1.3            sign-off extraction   +0.323
+Flat timing, revision 0.1.4            sign-off extraction   +0.116
+Flat timing, revision 0.1.4 (release)  router's extraction   +0.074
+=====================================  ====================  ======
+
+So the library accounts for 0.207 ns of the 0.250 ns and the extraction
+for 0.042 ns. With both inputs as sign-off's, flat timing and the top's
+sign-off agree within 1 ps on this endpoint.
+
+3 Fix
+=====
+
+Both analyses now read the same inputs, and the stricter library is kept.
+
+* Sign-off reads the kit's own Liberty at its three corners, named under
+  ``[[corner]]`` in both configurations. The flow was closed on it, so no
+  layout changed.
+* Flat timing reads each routed level through the same extraction as
+  sign-off's, made in the open tools by ``flow/signoff_rc.tcl``, which the
+  hand-off's SPEF views use too. The check's extraction step was seen to
+  fail with ``RCX_RULES`` naming a file that does not exist (the open tool
+  crashed and ``make`` stopped with an error).
+
+``signoff run --record`` at both levels on the layouts of the release run
+then gave the figures below, which ``runs/signoff.csv`` now records.
+
+===================  ==================  ==================
+Figure               Revision 0.1.3      Revision 0.1.4
+===================  ==================  ==================
+Partition setup      +0.412 ns           +0.353 ns
+Partition hold       +0.104 ns           +0.091 ns
+Partition power      59.4 mW             60.9 mW
+Top setup            +0.175 ns           +0.117 ns
+Top hold             +0.115 ns           +0.097 ns
+Top power            295.3 mW            302.0 mW
+Flat setup           +0.074 ns           +0.116 ns
+Flat hold            +0.044 ns           +0.033 ns
+===================  ==================  ==================
+
+Both runs gave SIGNOFF PASS (30 checks passed, the record written and so
+not compared). Flat hold is worst on ``rpt_tdata[40]`` at the fast corner,
+whose output delay counts from a register inside ``u_chan1``. It fell by
+11 ps with sign-off's extraction. The power rises 2% with the larger pin
+capacitances.
+
+4 Antennas at the Partitions' Pins
+==================================
+
+The top's GDS of the release run was also read by a stricter copy of the
+kit's antenna deck, in which only a diode on the net itself protects a
+gate. It ran for 24 minutes and reported nothing. Sign-off does not see
+these nets, since the partition's abstract has no antenna values.
