@@ -19,6 +19,12 @@ a named SPEF that does not exist. It also gives the clock arrival at the
 registers on the top's ports, on each partition's ports and on both sides of
 each partition's pins.
 
+Since release 1.2 a routed stage is extracted again in the open tools, as
+sign-off extracts it, and each corner's copy is scaled as sign-off scales
+it. The flow's own extraction, which the check read before, gave the worst
+path of release 1.2 0.042 ns less slack (runs record
+signoff_kit_liberty).
+
 To see that it can fail on a missing input, it was run with
 ``SPEF_cse_channel`` naming a file that does not exist::
 
