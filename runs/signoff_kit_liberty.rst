@@ -102,3 +102,40 @@ The top's GDS of the release run was also read by a stricter copy of the
 kit's antenna deck, in which only a diode on the net itself protects a
 gate. It ran for 24 minutes and reported nothing. Sign-off does not see
 these nets, since the partition's abstract has no antenna values.
+
+5 Stage Margins Against the Stricter Sign-off
+=============================================
+
+``make rc-report`` compares each stage's endpoint slack with sign-off's,
+over the endpoints within 0.5 ns of failing at sign-off. With sign-off on
+the kit's Liberty more endpoints fall within that window, and at four
+stages one of them exceeds its stage's margin. The clean ``make signoff``
+of commit 5e2a713 stopped on it::
+
+    cse_channel
+    stage         margin   ends  largest     99% all ends  failed  verdict  endpoint of the largest
+    place           0.37     66    0.386   0.379    1.287       0  FAIL     g_lane[4].u_lane.pair_im[22]$_DFF_PP0_/D
+    cts             0.17     66    0.192   0.192    0.593       0  FAIL     g_lane[4].u_lane.pair_im[22]$_DFF_PP0_/D
+    ocalyn_cse
+    cts             0.17    161    0.394   0.363    0.886       0  FAIL     u_report.rpt_tdata[33]$_DFFE_PP0P_/D
+    route           0.01    161    0.013   0.010    0.057       0  FAIL     u_report.rpt_tdata[40]$_DFFE_PP0P_/D
+    rc report: 4 misses not listed in signoff/pending: stage-margins
+
+No endpoint that met a margin failed at sign-off, so the specification's
+test of the margins still holds, while the project's rule that each margin
+covers the largest excess does not. The layouts and their stage slacks are
+release 1.2's. Only the sign-off slacks moved, by 0.06 ns on most of these
+endpoints, which brought them inside the window. The top's
+``rpt_tdata[33]``, for example, has +0.485 ns at sign-off, and +0.879 ns
+after the clock tree.
+
+The top's excess after the clock tree was traced on its path from
+``u_chan_if3.pss_valid``. The clock-tree stage times data wires on the
+placement estimate, and the path arrives 0.47 ns later on the global
+routes. Its first two nets read 0.020 and 0.138 pF after the clock tree
+and 0.049 and 0.184 pF on the global routes, and the remaining gates are
+about 5% slower there. The clock arrives 0.12 ns earlier at both ends on
+the global routes, which cancels. Setting the margins again on this
+evidence, or timing the clock-tree stage on global routes, changes the
+layouts and was not tried in this release. The ``stage-margins`` row is
+back in ``signoff/pending`` with these figures.
