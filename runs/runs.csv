@@ -83,3 +83,5 @@ root_at_pin,cse_channel,final,0.305,0.000,0.076,35,0,,46698,each clock's root bu
 root_at_pin,ocalyn_cse,final,0.074,0.000,0.095,878,0,,39872,sign-off setup +0.175 hold +0.115; hand-off model within -0.191 to +0.007 ns of flat timing; capacitance 50.3%
 release_1_2,cse_channel,final,0.305,0.000,0.076,35,0,771301,46698,make signoff from a clean clone of 80cadfc (release 1.2); SIGNOFF PASS; sign-off setup +0.412 hold +0.104; delay 500 of 500; capacitance 57.3%
 release_1_2,ocalyn_cse,final,0.074,0.000,0.095,878,0,694763,39872,SIGNOFF PASS; sign-off setup +0.175 hold +0.115; flat timing setup +0.074 hold +0.044; every stage within its margin; capacitance 50.3%
+release_1_2_1,cse_channel,final,0.305,0.000,0.076,35,0,771301,46698,make signoff from a clean clone of 9039c04 (release 1.2.1); layout equal to release_1_2; SIGNOFF PASS on the kit's Liberty; sign-off setup +0.353 hold +0.091; stage margins passed at placement and clock tree (listed)
+release_1_2_1,ocalyn_cse,final,0.074,0.000,0.095,878,0,694763,39872,SIGNOFF PASS on the kit's Liberty; sign-off setup +0.117 hold +0.097; flat timing on sign-off's extraction setup +0.116 hold +0.033; stage margins passed after the clock tree and detailed route (listed)

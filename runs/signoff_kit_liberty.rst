@@ -135,7 +135,11 @@ placement estimate, and the path arrives 0.47 ns later on the global
 routes. Its first two nets read 0.020 and 0.138 pF after the clock tree
 and 0.049 and 0.184 pF on the global routes, and the remaining gates are
 about 5% slower there. The clock arrives 0.12 ns earlier at both ends on
-the global routes, which cancels. Setting the margins again on this
+the global routes, which cancels. The partition's endpoint is reached on
+the global routes from the delay line's tap register ``taps_b_q[24]``,
+whose gated clock arrives 0.20 ns after the lane's. Placement times with
+ideal clocks and finds that endpoint's worst path elsewhere, with 0.739 ns
+of slack against 0.369 ns on the global routes. Setting the margins again on this
 evidence, or timing the clock-tree stage on global routes, changes the
 layouts and was not tried in this release. The ``stage-margins`` row is
 back in ``signoff/pending`` with these figures.
