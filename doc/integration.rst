@@ -14,7 +14,9 @@ hardened ``cse_channel`` partitions, twelve SRAMs and the top's own logic.
 Its west edge is turned toward the digital front end (DFE), and it reports to
 the scanner's processor over AXI4-Stream from its east edge. The outline was
 fixed at RTL freeze and is given below as the sign-off of the release run
-of release 1.2 at commit 80cadfc (run release_1_2) measured it.
+of release 1.2 at commit 80cadfc (run release_1_2) measured it. Release
+1.2.1 (commit 9039c04, run release_1_2_1) keeps these layouts, and the
+timing, power and drop figures in these notes come from its sign-off.
 
 ===================  ================================  ==================
 Item                 Value                             Run
@@ -37,7 +39,11 @@ checks each kind of view, and only then lists them in ``manifest.txt`` with
 their level, corner, mode and the commit they were built from. The SPEF
 comes from the same extraction as sign-off, and the SDC is plain: every
 value is resolved, and each port budget names the register nearest the mean
-clock arrival as its reference.
+clock arrival as its reference. The views and every timing figure in these
+notes use the kit's own standard-cell Liberty (revision 0.1.4), whose input
+pin capacitances are ranges. An older copy with one capacitance a pin
+(revision 0.1.3) gives the top about 0.06 ns more setup slack, so a chip
+flow should read the same revision.
 
 ===========  ============================  ==================================
 View         Level                         Contents
@@ -121,17 +127,17 @@ rule does not apply between them.
 The specification's limit of 3% static IR drop per rail is shared as 2.0% in
 a partition and 1.0% at the top. The drops measured by sign-off, from the
 block's supply pins to every cell with ideal supplies at the pins, are given
-below. Together they use 0.28% of the rail, so the chip grid may drop up to
+below. Together they use 0.27% of the rail, so the chip grid may drop up to
 2.72% (32 mV) between its supply and the block's pins while every cell stays
 within 3%.
 
 ===================  ================  =======  ==========================
 Figure               Value             Limit    Run
 ===================  ================  =======  ==========================
-Drop in a partition  0.098% (1.2 mV)   2.0%     release_1_2, sign-off
-Drop at the top      0.172% (2.1 mV)   1.0%     release_1_2, sign-off
-Both levels          0.270% (3.2 mV)   3%
-Power, typical       295.3 mW          none     release_1_2, sign-off,
+Drop in a partition  0.099% (1.2 mV)   2.0%     release_1_2_1, sign-off
+Drop at the top      0.175% (2.1 mV)   1.0%     release_1_2_1, sign-off
+Both levels          0.273% (3.3 mV)   3%
+Power, typical       302.0 mW          none     release_1_2_1, sign-off,
                                                 its own workload
 ===================  ================  =======  ==========================
 
@@ -150,17 +156,17 @@ The typical corner is timed by sign-off only.
 =========  ===============  ============  ==================
 Clock      Corner           Mean arrival  Port registers
 =========  ===============  ============  ==================
-``clk``    slow_1p08V_125C  2.194 ns      2.162 to 2.298 ns
+``clk``    slow_1p08V_125C  2.194 ns      2.167 to 2.306 ns
 ``clk``    typ_1p20V_25C    1.364 ns
-``clk``    fast_1p32V_m40C  0.899 ns      0.878 to 0.949 ns
-ring_clk   slow_1p08V_125C  1.385 ns      1.385 to 1.406 ns
-ring_clk   typ_1p20V_25C    0.863 ns
-ring_clk   fast_1p32V_m40C  0.575 ns      0.569 to 0.585 ns
+``clk``    fast_1p32V_m40C  0.898 ns      0.890 to 0.965 ns
+ring_clk   slow_1p08V_125C  1.385 ns      1.383 to 1.410 ns
+ring_clk   typ_1p20V_25C    0.862 ns
+ring_clk   fast_1p32V_m40C  0.574 ns      0.573 to 0.593 ns
 =========  ===============  ============  ==================
 
 The mean arrivals are those of the top's sign-off and the port registers'
 range is that of flat timing of both netlists, both in the release run at
-commit 80cadfc. At the slow corner the top's sign-off, which times the
+commit 9039c04. At the slow corner the top's sign-off, which times the
 partitions through their views, puts the registers on the block's ports
 within 0.033 ns of the mean arrival, and the skew over all of the top's
 registers at 0.173 ns. The port budgets count from the mean arrival,
@@ -326,10 +332,10 @@ marker. Fill on TopMetal2 between the block's straps keeps the TM2.bR
 spacing wherever a fill shape is wider than 5 µm.
 
 Fill adds coupling capacitance to every signal wire, which the sign-off
-timing did not include. The block's smallest slack is +0.175 ns for setup at
-the slow corner and +0.115 ns for hold at the fast corner, both at the top
-(release run at commit 80cadfc). In a partition they are +0.412 ns and
-+0.104 ns. Flat timing of both netlists gives +0.074 ns and +0.044 ns.
+timing did not include. The block's smallest slack is +0.117 ns for setup at
+the slow corner and +0.097 ns for hold at the fast corner, both at the top
+(release run at commit 9039c04). In a partition they are +0.353 ns and
++0.091 ns. Flat timing of both netlists gives +0.116 ns and +0.033 ns.
 After fill the block must be
 extracted again with its fill and timed at both corners.
 

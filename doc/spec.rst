@@ -1006,17 +1006,21 @@ than the one measured. The margins were set from the largest excess of
 earlier runs, rounded up. Placement times ideal clocks, and the top's tree
 spans the die's height, so paths from a partition's interface registers to
 the scheduler lost up to 0.63 ns to skew once the tree stood, and the top's
-placement margin is 0.65 ns. The largest excess of the release run is given
-below for each level. No endpoint that met a margin failed at sign-off.
+placement margin is 0.65 ns. The largest excess of the release 1.2.1 run,
+against sign-off on the kit's standard-cell Liberty, is given below for each
+level. No endpoint that met a margin failed at sign-off, but four excesses
+pass their stage's margin. The margins were set against sign-off's older
+default library, on which release 1.2 kept every excess within them, and
+are to be set again.
 
 =================  ==================  ==================
 Stage              Partition, margin   Top, margin and
                    and excess          excess
 =================  ==================  ==================
-Placement          0.37, 0.046 ns      0.65, 0.322 ns
-Clock tree         0.17, 0.002 ns      0.17, 0.075 ns
-Global route       0.17, 0.007 ns      0.17, 0.034 ns
-Detailed route     0.01, -0.010 ns     0.01, -0.005 ns
+Placement          0.37, 0.386 ns      0.65, 0.618 ns
+Clock tree         0.17, 0.192 ns      0.17, 0.394 ns
+Global route       0.17, 0.041 ns      0.17, 0.057 ns
+Detailed route     0.01, 0.005 ns      0.01, 0.013 ns
 =================  ==================  ==================
 
 The hand-off timing model of the top and flat timing of both netlists differ
