@@ -189,6 +189,12 @@ with an earlier clean run for the last 19 minutes::
 
     ci: make check passed in 26 minutes
 
+A second dry run from a clean clone of commit f1a1b78, which adds only
+documents and run records, passed in 23 minutes with the machine otherwise
+idle (benches 5.5 and 7 minutes, mutants done after 16.5 and 24 minutes)::
+
+    ci: make check passed in 23 minutes
+
 8 Not Run
 =========
 
