@@ -155,8 +155,8 @@ repair_design
 # Rebuilt here, a decoder's fan-out became a chain of nine buffers that cost
 # a path 2 ns after placement had timed it, beyond any stage margin.
 estimate_parasitics -placement
-with_setup_controls {repair_timing -setup -setup_margin $cts_setup_margin -skip_buffer_removal}
-repair_timing -hold -hold_margin $hold_margin -setup_margin $cts_setup_margin
+with_setup_controls {repair_timing -setup -setup_margin $cts_setup_target -skip_buffer_removal}
+repair_timing -hold -hold_margin $hold_margin -setup_margin $cts_setup_target
 detailed_placement
 check_placement
 

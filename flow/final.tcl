@@ -12,16 +12,16 @@ file mkdir $reports
 # ------------------------------------------------------------------------------
 # Repair on extracted wires
 # ------------------------------------------------------------------------------
-# Paths that met the margin at global route can still miss on the extracted
-# wires. Those that miss this stage's margin are repaired, and only the nets
+# Paths that met the target at global route can still miss on the extracted
+# wires. Those that miss this stage's target are repaired, and only the nets
 # that the repair touched are routed again.
 read_extracted $results/route.spef
 set slow [lindex $timing_corners 0]
-if {[with_setup_controls {worst_slack -max -corner $slow}] < $final_setup_margin} {
+if {[with_setup_controls {worst_slack -max -corner $slow}] < $final_setup_target} {
   global_route -start_incremental
   repair_design
-  with_setup_controls {repair_timing -setup -setup_margin $final_setup_margin -skip_buffer_removal}
-  repair_timing -hold -hold_margin $hold_margin -setup_margin $final_setup_margin
+  with_setup_controls {repair_timing -setup -setup_margin $final_setup_target -skip_buffer_removal}
+  repair_timing -hold -hold_margin $hold_margin -setup_margin $final_setup_target
   detailed_placement
   global_route -end_incremental
   detailed_route \

@@ -14,13 +14,13 @@ file mkdir $reports
 # ------------------------------------------------------------------------------
 # Back at the slow corner alone, on the estimate of the setup session. Setup
 # is repaired again only where the hold buffers took an endpoint below the
-# stage's margin, and no buffer is removed, so that hold stays as repaired.
+# stage's target, and no buffer is removed, so that hold stays as repaired.
 estimate_parasitics -global_routing
 price_clock_routes
 global_route -start_incremental
 repair_design
-if {[with_setup_controls {worst_slack -max}] < $route_setup_margin} {
-  with_setup_controls {repair_timing -setup -setup_margin $route_setup_margin -skip_buffer_removal}
+if {[with_setup_controls {worst_slack -max}] < $route_setup_target} {
+  with_setup_controls {repair_timing -setup -setup_margin $route_setup_target -skip_buffer_removal}
 }
 detailed_placement
 global_route -end_incremental

@@ -91,7 +91,7 @@ estimate_parasitics -global_routing
 price_clock_routes
 global_route -start_incremental
 repair_design
-with_setup_controls {repair_timing -setup -setup_margin $route_setup_margin -skip_buffer_removal}
+with_setup_controls {repair_timing -setup -setup_margin $route_setup_target -skip_buffer_removal}
 detailed_placement
 global_route -end_incremental
 

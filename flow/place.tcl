@@ -56,7 +56,7 @@ repair_design
 detailed_placement
 
 estimate_parasitics -placement
-with_setup_controls {repair_timing -setup -setup_margin $place_setup_margin}
+with_setup_controls {repair_timing -setup -setup_margin $place_setup_target}
 detailed_placement
 improve_placement
 check_placement

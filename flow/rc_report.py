@@ -248,12 +248,12 @@ def main():
             report.append(f"{stage:13s} {margin:6.2f} {len(excess):6d} {largest:8.3f} {percentile:7.3f} "
                           f"{max(excess_all):8.3f}  {failed:6d}  {verdict('stage-margins', met):8s} {endpoint}")
     report.append("")
-    report.append("Margin is the stage's setup margin in the flow. Largest is the most by which")
-    report.append("an endpoint's slack at the stage exceeded its sign-off slack, over the")
-    report.append(f"endpoints within {WINDOW_NS} ns of failing at sign-off, 99% its 99th percentile,")
-    report.append("and all ends the largest over every endpoint. Failed counts endpoints that")
-    report.append("met the margin at the stage and failed at sign-off. A stage passes when none")
-    report.append("failed and its margin covers the largest excess.")
+    report.append("Margin is the stage's setup margin from the level's settings. Largest is")
+    report.append("the most by which an endpoint's slack at the stage exceeded its sign-off")
+    report.append(f"slack, over the endpoints within {WINDOW_NS} ns of failing at sign-off, 99% its")
+    report.append("99th percentile, and all ends the largest over every endpoint. Failed")
+    report.append("counts endpoints that met the margin at the stage and failed at sign-off.")
+    report.append("A stage passes when none failed and its margin covers the largest excess.")
 
     # The global-route stage's own estimate against the report's
     report.append("")

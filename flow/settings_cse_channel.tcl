@@ -90,3 +90,15 @@ set setup_scan_controls free
 set clock_cluster_size  8
 set clock_max_skew      0.15
 set hold_margin         0.10
+
+# ------------------------------------------------------------------------------
+# Stage margins
+# ------------------------------------------------------------------------------
+# An endpoint that passes a stage with the stage's margin must not fail at
+# sign-off. Each margin is the largest excess of stage slack over sign-off
+# slack measured at this level, plus 0.05 ns (runs record
+# layout_stage_margins). Repair aims for the kit's targets instead.
+set place_setup_margin  0.44
+set cts_setup_margin    0.25
+set route_setup_margin  0.10
+set final_setup_margin  0.06

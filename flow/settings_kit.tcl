@@ -43,15 +43,15 @@ set max_slew            0.75
 # Variation derates of the constraints, early and late
 set ocv_derate          {0.95 1.05}
 
-# Setup margin of each stage, the most by which an endpoint's slack there
-# exceeded its sign-off slack in the runs measured so far, over the endpoints
-# of both levels within 0.5 ns of failing at sign-off (runs record
-# layout_wire_fit). Detailed routing is timed on extracted wires with the
-# sign-off scale of capacitance.
-set place_setup_margin  0.37
-set cts_setup_margin    0.17
-set route_setup_margin  0.17
-set final_setup_margin  0.01
+# Setup slack that each stage's repair aims for. The stage margins, which
+# judge a stage against sign-off, stand in each level's settings. Repairing
+# to them instead cost the top 0.19 ns of sign-off slack (runs record
+# layout_stage_margins). Detailed routing is timed on extracted wires with
+# the sign-off scale of capacitance.
+set place_setup_target  0.37
+set cts_setup_target    0.17
+set route_setup_target  0.17
+set final_setup_target  0.01
 
 # ------------------------------------------------------------------------------
 # Routing

@@ -137,8 +137,9 @@ set planned_fanouts       {rpt_tready}
 # Placement times ideal clocks. The top's tree spans the die's height, so a
 # path from a partition's interface registers to the scheduler loses up to
 # 0.63 ns to skew and wire once the tree stands (runs record
-# layout_global_route_estimate), over the kit's placement margin.
-set place_setup_margin    0.65
+# layout_global_route_estimate), so placement repairs to more than the
+# kit's target.
+set place_setup_target    0.65
 
 # Timing-driven placement drew some tone memories' read registers across
 # their memory, towards their loads, which left 0.08 pF on the read pin.
@@ -165,3 +166,17 @@ set setup_scan_controls held
 set clock_cluster_size  8
 set clock_max_skew      0.15
 set hold_margin         0.10
+
+# ------------------------------------------------------------------------------
+# Stage margins
+# ------------------------------------------------------------------------------
+# An endpoint that passes a stage with the stage's margin must not fail at
+# sign-off. Each margin is the largest excess of stage slack over sign-off
+# slack measured at this level, plus 0.05 ns (runs record
+# layout_stage_margins). The top's placement and clock-tree stages time its
+# long wires on the placement estimate, hence their large margins. Repair
+# aims for the targets above and the kit's.
+set place_setup_margin  0.83
+set cts_setup_margin    0.62
+set route_setup_margin  0.18
+set final_setup_margin  0.07
