@@ -69,7 +69,7 @@ gr_sessions_2,ocalyn_cse,final,0.173,0.000,0.072,955,0,,39981,rpt_tready logic k
 clock_refit,ocalyn_cse,final,-0.717,,0.104,1113,0,,40546,clock ratios fitted again; a tone-memory read register drawn across its memory by timing-driven placement
 memory_keep,cse_channel,final,-0.110,,0.132,19,0,,45340,read registers kept at their pins at both levels; the history memory's read paths lost 0.39 ns
 slew_route,cse_channel,final,0.276,0.000,0.091,26,0,,46323,0.75 ns edge in the global-route stage; sign-off setup +0.310 hold +0.101; delay 500 of 500
-slew_route,ocalyn_cse,final,0.135,0.000,0.062,943,0,,39637,top read registers kept; sign-off setup +0.157 hold +0.078; delay 500 of 500; a fan-out rebuilt as a chain of nine buffers after the clock tree, placement excess 2.324
+slew_route,ocalyn_cse,final,0.135,0.000,0.062,943,0,,39637,top read registers kept; sign-off setup +0.157 hold +0.078; delay 500 of 500; a fan-out rebuilt as a chain of nine buffers after the clock tree; placement excess 2.324
 no_buffer_removal,cse_channel,final,0.281,0.000,0.092,22,0,,45957,no buffer removed after placement; sign-off setup +0.316 hold +0.104
 no_buffer_removal,ocalyn_cse,final,0.066,0.000,0.053,884,0,,40254,sign-off setup +0.178 hold +0.081; excess 0.399 and 0.279 at placement and clock tree
 slew_all,cse_channel,final,0.377,0.000,0.080,32,0,,46682,0.75 ns edge from placement on; sign-off setup +0.460 hold +0.108
@@ -85,3 +85,8 @@ release_1_2,cse_channel,final,0.305,0.000,0.076,35,0,771301,46698,make signoff f
 release_1_2,ocalyn_cse,final,0.074,0.000,0.095,878,0,694763,39872,SIGNOFF PASS; sign-off setup +0.175 hold +0.115; flat timing setup +0.074 hold +0.044; every stage within its margin; capacitance 50.3%
 release_1_2_1,cse_channel,final,0.305,0.000,0.076,35,0,771301,46698,make signoff from a clean clone of 9039c04 (release 1.2.1); layout equal to release_1_2; SIGNOFF PASS on the kit's Liberty; sign-off setup +0.353 hold +0.091; stage margins passed at placement and clock tree (listed)
 release_1_2_1,ocalyn_cse,final,0.074,0.000,0.095,878,0,694763,39872,SIGNOFF PASS on the kit's Liberty; sign-off setup +0.117 hold +0.097; flat timing on sign-off's extraction setup +0.116 hold +0.033; stage margins passed after the clock tree and detailed route (listed)
+target_partition,cse_channel,final,0.414,0.000,0.081,31,0,769298,46530,repair targets 0.44 at placement 0.25 after the tree 0.03 after detailed routing; sign-off setup +0.434 hold +0.077; stage excess 0.274 0.119 0.021 0.001; delay 500 of 500; runs record layout_stage_margins
+target_partition,ocalyn_cse,final,0.041,,,874,,,39831,top as released but 0.03 after detailed routing; 7 threads; sign-off setup +0.060 hold +0.078; stage excess 0.556 0.444 0.055 0.012; other figures overwritten
+target_top_cts,ocalyn_cse,final,0.036,0.000,0.079,937,0,696506,39948,partition as released; top repairs to 0.45 after the tree; 7 threads; sign-off setup +0.075 hold +0.082; stage excess 0.779 0.229 0.130 0.013; delay 500 of 500
+target_both,ocalyn_cse,final,0.015,0.000,0.101,893,0,698486,40450,partition as target_partition; top repairs to 0.45 after the tree; sign-off setup +0.020 hold +0.101; stage excess 0.658 0.561 0.049 0.013; delay 496 of 500
+target_top_all,ocalyn_cse,final,-0.115,-0.639,0.125,1020,0,710013,41523,partition as target_partition; top repairs to 0.83 0.62 0.18 0.03; sign-off setup -0.070 hold +0.089; six endpoints passed the route stage's margin and failed at sign-off; delay 500 of 500
