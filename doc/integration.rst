@@ -377,4 +377,5 @@ The last item concerns the flow's estimates and not the signed-off layout,
 whose timing is judged on extracted wires. The delay estimate after global
 route (every one of the 500 worst setup paths within 5% at both levels) and
 the stage setup margins (no endpoint over its stage's margin at either
-level) hold in release 1.2.
+level, with the margins set again in release 1.2.2 against sign-off on the
+kit's Liberty) hold.

@@ -967,7 +967,7 @@ measures. A session with both corners prices the routes from gcell centres,
 about a fifth higher at the median. Hold is repaired in a session of both
 corners, since it must keep the slow corner's setup, and a last session of
 the slow corner repairs setup only where the hold buffers took an endpoint
-below the margin. The stage writes its last estimate, and the report
+below the stage's target. The stage writes its last estimate, and the report
 compares it with its own net for net.
 
 Every repair holds each net to a 0.75 ns edge, from placement on, against
@@ -997,31 +997,37 @@ Arrival ratio, top                     0.931
 Wire capacitance ratio, placement      0.800
 =====================================  ==========
 
-Each stage repairs setup to a margin. A stage's margin is meant to cover the
-largest amount by which an endpoint's slack at that stage exceeded its slack
-at sign-off, over the endpoints of its level that are within 0.5 ns of
-failing at sign-off. With such a margin no endpoint that passes the stage
-fails at sign-off, as long as the design is not more than 0.5 ns tighter
-than the one measured. The margins were set from the largest excess of
-earlier runs, rounded up. Placement times ideal clocks, and the top's tree
-spans the die's height, so paths from a partition's interface registers to
-the scheduler lost up to 0.63 ns to skew once the tree stood, and the top's
-placement margin is 0.65 ns. The largest excess of the release 1.2.1 run,
-against sign-off on the kit's standard-cell Liberty, is given below for each
-level. No endpoint that met a margin failed at sign-off, but four excesses
-pass their stage's margin. The margins were set against sign-off's older
-default library, on which release 1.2 kept every excess within them, and
-are to be set again.
+Each stage repairs setup to a target slack and is judged by a margin. A
+stage's margin covers the largest amount by which an endpoint's slack at
+that stage exceeded its slack at sign-off, over the endpoints of its level
+that are within 0.5 ns of failing at sign-off. With such a margin no
+endpoint that passes the stage fails at sign-off, as long as the design is
+not more than 0.5 ns tighter than the one measured. The targets are those
+with which the layouts were closed: 0.37 ns at placement (0.65 ns at the
+top, whose placement times ideal clocks although its tree spans the die's
+height), 0.17 ns after the clock tree and at global route, and 0.01 ns after
+detailed routing. Repairing to the margins instead gained the partition 0.08
+ns of sign-off slack and cost the top up to 0.19 ns, with its excess moving
+by up to 0.33 ns between layouts (run record *Stage Margins Against Sign-off
+Set Again*). Each margin below is the largest excess over the layouts of
+that record that passed sign-off, against sign-off on the kit's
+standard-cell Liberty, plus 0.05 ns. The top's placement and clock-tree
+stages time its long wires on the placement estimate, and their margins are
+large for that reason.
 
 =================  ==================  ==================
 Stage              Partition, margin   Top, margin and
                    and excess          excess
 =================  ==================  ==================
-Placement          0.37, 0.386 ns      0.65, 0.618 ns
-Clock tree         0.17, 0.192 ns      0.17, 0.394 ns
-Global route       0.17, 0.041 ns      0.17, 0.057 ns
-Detailed route     0.01, 0.005 ns      0.01, 0.013 ns
+Placement          0.44, 0.386 ns      0.83, 0.618 ns
+Clock tree         0.25, 0.192 ns      0.62, 0.394 ns
+Global route       0.10, 0.041 ns      0.18, 0.057 ns
+Detailed route     0.06, 0.005 ns      0.07, 0.013 ns
 =================  ==================  ==================
+
+The excess in the table is that of the released layouts, which are among
+those that set the margins. No endpoint that met a margin failed at
+sign-off.
 
 The hand-off timing model of the top and flat timing of both netlists differ
 in two ways that can only lower the model's slack. The model's port budgets
