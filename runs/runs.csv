@@ -90,3 +90,5 @@ target_partition,ocalyn_cse,final,0.041,,,874,,,39831,top as released but 0.03 a
 target_top_cts,ocalyn_cse,final,0.036,0.000,0.079,937,0,696506,39948,partition as released; top repairs to 0.45 after the tree; 7 threads; sign-off setup +0.075 hold +0.082; stage excess 0.779 0.229 0.130 0.013; delay 500 of 500
 target_both,ocalyn_cse,final,0.015,0.000,0.101,893,0,698486,40450,partition as target_partition; top repairs to 0.45 after the tree; sign-off setup +0.020 hold +0.101; stage excess 0.658 0.561 0.049 0.013; delay 496 of 500
 target_top_all,ocalyn_cse,final,-0.115,-0.639,0.125,1020,0,710013,41523,partition as target_partition; top repairs to 0.83 0.62 0.18 0.03; sign-off setup -0.070 hold +0.089; six endpoints passed the route stage's margin and failed at sign-off; delay 500 of 500
+release_1_2_2,cse_channel,final,0.305,0.000,0.076,35,0,771301,46698,make signoff from a clean clone of 499c140 (release 1.2.2); layout equal to release_1_2; SIGNOFF PASS; sign-off setup +0.353 hold +0.091; every stage within its margin (0.44 0.25 0.10 0.06)
+release_1_2_2,ocalyn_cse,final,0.074,0.000,0.095,878,0,694763,39872,SIGNOFF PASS; sign-off setup +0.117 hold +0.097; flat timing setup +0.116 hold +0.033; every stage within its margin (0.83 0.62 0.18 0.07); delay 500 of 500 at both levels
