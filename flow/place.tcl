@@ -58,6 +58,13 @@ detailed_placement
 estimate_parasitics -placement
 with_setup_controls {repair_timing -setup -setup_margin $place_setup_target}
 detailed_placement
+
+# A memory's data inputs hold for up to 0.91 ns at the slow corner. Their
+# hold buffers, some 1.5 ns on a path, go in here on ideal clocks, so that
+# this stage times them rather than leaving them to the tree's stage.
+estimate_parasitics -placement
+repair_timing -hold -hold_margin $hold_margin -setup_margin $place_setup_target
+detailed_placement
 improve_placement
 check_placement
 
