@@ -124,16 +124,93 @@ SHA-256), and ``make rc-report`` on them gives::
 
 The release layout is one of the layouts that set the margins, so its pass
 shows that the figures agree and is no test of the margins. A layout built
-from other inputs is the first such test. The report's stage check was seen
+from other inputs is such a test (Section 4). The report's stage check was seen
 to fail on the release layouts with the earlier margins (above).
 
-4 Left Open
+4 A Layout From Other Inputs
+============================
+
+After the release run of commit 499c140, release 1.0's RTL (commit aa92d45,
+a 33-bit candidate word) was laid out by this flow with these margins, as a
+test that the layouts above did not set (run margins_rtl_1_0). Its sign-off
+timing gave +0.401 ns at the partition and +0.045 ns at the top, and ``make
+rc-report`` gave::
+
+    cse_channel
+    place           0.44     68    0.305   0.299    1.063       0  pass
+    cts             0.25     68    0.154   0.147    0.635       0  pass
+    global_route    0.10     68    0.033   0.033    0.372       0  pass
+    route           0.06     68    0.005   0.004    0.055       0  pass
+    ocalyn_cse
+    place           0.83    223    2.112   0.533    2.112       0  FAIL
+    cts             0.62    223    0.447   0.268    0.977       0  pass
+    global_route    0.18    223    0.032   0.017    0.244       0  pass
+    route           0.07    223    0.006   0.003    0.049       0  pass
+
+The partition's margins held, and so did the top's after placement. At the
+top's placement one endpoint passed its margin: the data input
+``A_DIN[0]`` of ``u_tone_mem.g_macro[3]``, at +2.576 ns after placement and
++0.464 ns at sign-off. The memory's hold time on its data inputs is up to
+0.91 ns at the slow corner, so hold repair after the tree put twelve
+buffers (1.57 ns) on that path, which placement does not foresee. The
+same kind of endpoint gives the largest excess over all endpoints of the
+release layout (1.554 ns), but there it stays more than 0.5 ns from
+failing. The top's delay correlation of this layout also missed, at 496 of
+500 paths, the worst being the path to the same pin (ratio 1.062).
+
+5 Hold Repair at Placement
+==========================
+
+Placement now repairs hold once on ideal clocks after its setup repair, so
+that its timing holds the memories' hold buffers (commit b446c35). On the
+release RTL both levels were laid out again and timed (run
+place_hold_repair), a layout that the margins above did not set. Every
+stage stayed within its margin and the delay bar held at 500 of 500 paths
+at both levels::
+
+    cse_channel
+    place           0.44     69    0.292   0.284    1.288       0  pass
+    cts             0.25     69    0.068   0.052    0.522       0  pass
+    global_route    0.10     69    0.012   0.011    0.316       0  pass
+    route           0.06     69    0.005   0.005    0.053       0  pass
+    ocalyn_cse
+    place           0.83    111    0.726   0.677    1.334       0  pass
+    cts             0.62    111    0.401   0.362    0.869       0  pass
+    global_route    0.18    111    0.070   0.066    0.212       0  pass
+    route           0.07    111    0.027   0.026    0.043       0  pass
+
+Sign-off timing gave +0.375 ns of setup and +0.049 ns of hold slack at the
+partition and +0.129 and +0.083 ns at the top, and flat timing +0.090 and
++0.049 ns. Placement put 246 hold buffers into the partition and 102 into
+the top, and the tree's stage then added 227 and 264.
+
+Release 1.0's RTL was laid out once more with the change (run
+margins_rtl_1_0_hold). The partition again kept every margin. At the top
+the placement excess on the memories' data inputs fell from 2.112 to
+1.819 ns, but the clock tree's rose to 0.943 ns on ``A_DIN[0]`` of
+``u_tone_mem.g_macro[1]``, against its margin of 0.62 ns, and the delay bar
+gave 486 of 500 paths. Sign-off timing gave +0.392 and +0.060 ns of setup
+slack. That path now carries two hold buffers from the tree's stage and
+one from global route, and its lateness at global route comes from ten
+buffers in a row, each driving eight loads and the next buffer, that
+placement's setup repair built on the write fan-out from
+``u_fft.write_point0`` to the four tone memories. The ten take 2.4 ns after
+the tree and 2.5 ns on global routes, and the path arrives 1.07 ns later
+there in all.
+
+6 Left Open
 ===========
 
+* The top's placement and clock-tree margins do not cover a memory's data
+  inputs when these come within 0.5 ns of failing, as in the layouts of
+  release 1.0's RTL (Sections 4 and 5). Their paths carry a row of ten
+  fan-out buffers and hold buffers from several stages. A balanced fan-out
+  tree for the write data, kept from placement on as the ``rpt_tready``
+  logic is, would be the next step.
 * The chains of single-load buffers that the design-rule repairs leave at
   global route are not removed.
 * The final stage's repair can undo a setup repair on a memory's read
-  data, as in target_top_all. It runs only where detailed
-  routing missed its target, which the release layouts did not.
+  data, as in target_top_all. It runs only where detailed routing missed
+  its target, which the release layouts did not.
 * The top's placement and clock-tree stages still time long wires on the
   placement estimate, so their margins are large.
