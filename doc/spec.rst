@@ -977,7 +977,10 @@ hands it on to the next gate, which left the worst paths outside 5% of
 their extracted delay. Repairs after placement add buffers and remove
 none, and the logic between ``rpt_tready`` and the report registers is kept
 as placement built it, so that later stages change only its wires and
-clocks.
+clocks. Placement also repairs hold once, on ideal clocks, after its setup
+repair. A memory's data inputs hold for up to 0.91 ns at the slow corner,
+and without this their buffers, 1.57 ns on one path, came only after the
+tree, where placement's timing could not see them.
 
 The router keeps other wires further from clock wires than from signal
 wires. Clock nets therefore extract at about 0.8 of the layers' values on
