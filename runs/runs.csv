@@ -90,11 +90,13 @@ target_partition,ocalyn_cse,final,0.041,,,874,,,39831,top as released but 0.03 a
 target_top_cts,ocalyn_cse,final,0.036,0.000,0.079,937,0,696506,39948,partition as released; top repairs to 0.45 after the tree; 7 threads; sign-off setup +0.075 hold +0.082; stage excess 0.779 0.229 0.130 0.013; delay 500 of 500
 target_both,ocalyn_cse,final,0.015,0.000,0.101,893,0,698486,40450,partition as target_partition; top repairs to 0.45 after the tree; sign-off setup +0.020 hold +0.101; stage excess 0.658 0.561 0.049 0.013; delay 496 of 500
 target_top_all,ocalyn_cse,final,-0.115,-0.639,0.125,1020,0,710013,41523,partition as target_partition; top repairs to 0.83 0.62 0.18 0.03; sign-off setup -0.070 hold +0.089; six endpoints passed the route stage's margin and failed at sign-off; delay 500 of 500
-release_1_2_2,cse_channel,final,0.305,0.000,0.076,35,0,771301,46698,make signoff from a clean clone of 499c140 (release 1.2.2); layout equal to release_1_2; SIGNOFF PASS; sign-off setup +0.353 hold +0.091; every stage within its margin (0.44 0.25 0.10 0.06)
-release_1_2_2,ocalyn_cse,final,0.074,0.000,0.095,878,0,694763,39872,SIGNOFF PASS; sign-off setup +0.117 hold +0.097; flat timing setup +0.116 hold +0.033; every stage within its margin (0.83 0.62 0.18 0.07); delay 500 of 500 at both levels
+release_run_499c140,cse_channel,final,0.305,0.000,0.076,35,0,771301,46698,make signoff from a clean clone of 499c140 (first run for release 1.2.2); layout equal to release_1_2; SIGNOFF PASS; sign-off setup +0.353 hold +0.091; every stage within its margin (0.44 0.25 0.10 0.06)
+release_run_499c140,ocalyn_cse,final,0.074,0.000,0.095,878,0,694763,39872,SIGNOFF PASS; sign-off setup +0.117 hold +0.097; flat timing setup +0.116 hold +0.033; every stage within its margin (0.83 0.62 0.18 0.07); delay 500 of 500 at both levels
 margins_rtl_1_0,cse_channel,final,0.356,0.000,0.073,15,0,773602,46500,release 1.0 RTL (aa92d45) through the flow of release 1.2.2 as a test of the stage margins; sign-off setup +0.401 hold +0.072; every stage within its margin; delay 500 of 500
 margins_rtl_1_0,ocalyn_cse,final,0.119,0.000,0.066,913,0,685332,39616,sign-off setup +0.045 hold +0.072; placement excess 2.112 over its margin 0.83 on u_tone_mem.g_macro[3] A_DIN[0] (hold buffers after the tree); other stages within their margins; delay 496 of 500
 place_hold_repair,cse_channel,final,0.383,0.000,0.056,23,0,772408,47120,placement repairs hold on ideal clocks (commit b446c35); sign-off setup +0.375 hold +0.049; every stage within its margin (0.292 0.068 0.012 0.005); delay 500 of 500; capacitance 57.8%
 place_hold_repair,ocalyn_cse,final,0.113,0.000,0.081,920,0,700914,40588,sign-off setup +0.129 hold +0.083; flat timing +0.090 +0.049; every stage within its margin (0.726 0.401 0.070 0.027); delay 500 of 500; capacitance 53.0%
 margins_rtl_1_0_hold,cse_channel,final,0.379,0.000,0.066,17,0,773546,46423,release 1.0 RTL with placement hold repair; 6 threads; sign-off setup +0.392 hold +0.063; every stage within its margin; delay 500 of 500
 margins_rtl_1_0_hold,ocalyn_cse,final,0.060,0.000,0.083,802,0,681841,39193,sign-off setup +0.060 hold +0.086; excess 1.819 at placement and 0.943 after the tree on tone memory A_DIN[0] over margins 0.83 and 0.62; delay 486 of 500
+release_1_2_2,cse_channel,final,0.383,0.000,0.056,23,0,772408,47120,make signoff from a clean clone of b446c35 (release 1.2.2); SIGNOFF PASS; sign-off setup +0.375 hold +0.049; every stage within its margin (0.292 0.068 0.012 0.005 against 0.44 0.25 0.10 0.06); delay 500 of 500; capacitance 57.8%
+release_1_2_2,ocalyn_cse,final,0.113,0.000,0.081,920,0,700914,40588,SIGNOFF PASS; sign-off setup +0.129 hold +0.083; flat timing setup +0.090 hold +0.049; every stage within its margin (0.726 0.401 0.070 0.027 against 0.83 0.62 0.18 0.07); delay 500 of 500; capacitance 53.0%
