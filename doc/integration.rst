@@ -15,8 +15,9 @@ Its west edge is turned toward the digital front end (DFE), and it reports to
 the scanner's processor over AXI4-Stream from its east edge. The outline was
 fixed at RTL freeze and is given below as the sign-off of the release run
 of release 1.2 at commit 80cadfc (run release_1_2) measured it. Release
-1.2.1 (commit 9039c04, run release_1_2_1) keeps these layouts, and the
-timing, power and drop figures in these notes come from its sign-off.
+1.2.2 (commit b446c35, run release_1_2_2) keeps the outlines, and the cell
+counts, timing, power and drop figures in these notes come from its
+sign-off.
 
 ===================  ================================  ==================
 Item                 Value                             Run
@@ -25,7 +26,7 @@ Block outline        2,936.64 x 2,351.16 µm,           release_1_2
                      6.905 mm², aspect ratio 1.25
 Partition outline    2,355.84 x 567.00 µm, four        release_1_2
                      stacked on the west edge
-Placed cells         39,872 in the top, 46,698 in      release_1_2
+Placed cells         40,588 in the top, 47,120 in      release_1_2_2
                      each partition
 ===================  ================================  ==================
 
@@ -127,17 +128,17 @@ rule does not apply between them.
 The specification's limit of 3% static IR drop per rail is shared as 2.0% in
 a partition and 1.0% at the top. The drops measured by sign-off, from the
 block's supply pins to every cell with ideal supplies at the pins, are given
-below. Together they use 0.27% of the rail, so the chip grid may drop up to
-2.72% (32 mV) between its supply and the block's pins while every cell stays
+below. Together they use 0.26% of the rail, so the chip grid may drop up to
+2.74% (32 mV) between its supply and the block's pins while every cell stays
 within 3%.
 
 ===================  ================  =======  ==========================
 Figure               Value             Limit    Run
 ===================  ================  =======  ==========================
-Drop in a partition  0.099% (1.2 mV)   2.0%     release_1_2_1, sign-off
-Drop at the top      0.175% (2.1 mV)   1.0%     release_1_2_1, sign-off
-Both levels          0.273% (3.3 mV)   3%
-Power, typical       302.0 mW          none     release_1_2_1, sign-off,
+Drop in a partition  0.096% (1.1 mV)   2.0%     release_1_2_2, sign-off
+Drop at the top      0.163% (2.0 mV)   1.0%     release_1_2_2, sign-off
+Both levels          0.259% (3.1 mV)   3%
+Power, typical       303.6 mW          none     release_1_2_2, sign-off,
                                                 its own workload
 ===================  ================  =======  ==========================
 
@@ -156,20 +157,20 @@ The typical corner is timed by sign-off only.
 =========  ===============  ============  ==================
 Clock      Corner           Mean arrival  Port registers
 =========  ===============  ============  ==================
-``clk``    slow_1p08V_125C  2.194 ns      2.167 to 2.306 ns
-``clk``    typ_1p20V_25C    1.364 ns
-``clk``    fast_1p32V_m40C  0.898 ns      0.890 to 0.965 ns
-ring_clk   slow_1p08V_125C  1.385 ns      1.383 to 1.410 ns
-ring_clk   typ_1p20V_25C    0.862 ns
-ring_clk   fast_1p32V_m40C  0.574 ns      0.573 to 0.593 ns
+``clk``    slow_1p08V_125C  2.337 ns      2.301 to 2.388 ns
+``clk``    typ_1p20V_25C    1.448 ns
+``clk``    fast_1p32V_m40C  0.942 ns      0.933 to 0.984 ns
+ring_clk   slow_1p08V_125C  1.323 ns      1.319 to 1.343 ns
+ring_clk   typ_1p20V_25C    0.827 ns
+ring_clk   fast_1p32V_m40C  0.551 ns      0.550 to 0.568 ns
 =========  ===============  ============  ==================
 
 The mean arrivals are those of the top's sign-off and the port registers'
 range is that of flat timing of both netlists, both in the release run at
-commit 9039c04. At the slow corner the top's sign-off, which times the
+commit b446c35. At the slow corner the top's sign-off, which times the
 partitions through their views, puts the registers on the block's ports
-within 0.033 ns of the mean arrival, and the skew over all of the top's
-registers at 0.173 ns. The port budgets count from the mean arrival,
+within 0.031 ns of the mean arrival, and the skew over all of the top's
+registers at 0.133 ns. The port budgets count from the mean arrival,
 not from the clock pin. The chip's clock tree should therefore deliver
 ``clk`` to the DFE and to the report receiver one mean insertion delay after
 it reaches the block's ``clk`` pin. A clock that reaches the DFE or the
@@ -332,10 +333,10 @@ marker. Fill on TopMetal2 between the block's straps keeps the TM2.bR
 spacing wherever a fill shape is wider than 5 µm.
 
 Fill adds coupling capacitance to every signal wire, which the sign-off
-timing did not include. The block's smallest slack is +0.117 ns for setup at
-the slow corner and +0.097 ns for hold at the fast corner, both at the top
-(release run at commit 9039c04). In a partition they are +0.353 ns and
-+0.091 ns. Flat timing of both netlists gives +0.116 ns and +0.033 ns.
+timing did not include. The block's smallest slack is +0.129 ns for setup at
+the slow corner and +0.083 ns for hold at the fast corner, both at the top
+(release run at commit b446c35). In a partition they are +0.375 ns and
++0.049 ns. Flat timing of both netlists gives +0.090 ns and +0.049 ns.
 After fill the block must be
 extracted again with its fill and timed at both corners.
 
@@ -368,8 +369,8 @@ Weak sector through two paths   a sector 6 dB below the strongest of its    refe
                                 site, through two paths, is missing from    site_table
                                 the candidate at 117 of 200 sites at
                                 THRESH 0x0140 (Design Review, W6)
-Wire capacitance estimate       57.3% (partition) and 50.3% (top) of nets   make rc-report in
-after global route              of 100 µm or more within 10% of             release_1_2
+Wire capacitance estimate       57.8% (partition) and 53.0% (top) of nets   make rc-report in
+after global route              of 100 µm or more within 10% of             release_1_2_2
                                 extraction, against 90%
 ==============================  ==========================================  ======================
 
@@ -378,4 +379,4 @@ whose timing is judged on extracted wires. The delay estimate after global
 route (every one of the 500 worst setup paths within 5% at both levels) and
 the stage setup margins (no endpoint over its stage's margin at either
 level, with the margins set again in release 1.2.2 against sign-off on the
-kit's Liberty) hold.
+kit's Liberty) hold on the released layouts.

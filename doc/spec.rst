@@ -798,14 +798,14 @@ The top is timed with each partition as its timing view, so the top's figures
 are estimates until flat timing of this layout across the levels confirms
 them.
 
-Figures 1 and 2 show the routed layouts of the same run, drawn by
-``make pictures`` without the supply grid.
+Figures 1 and 2 show the routed layouts of the release run release_1_2_2,
+drawn by ``make pictures`` without the supply grid.
 
 .. figure:: img/ocalyn_cse.png
    :width: 100%
    :alt: routed top level with four partitions on the west and the top's strip on the east
 
-   Figure 1. Top level, north up (run release_1_2). The partitions
+   Figure 1. Top level, north up (run release_1_2_2). The partitions
    stack on the west with ``u_chan0`` at the south, and the tone memories
    stand at the north end of the strip on the east.
 
@@ -813,7 +813,7 @@ Figures 1 and 2 show the routed layouts of the same run, drawn by
    :width: 100%
    :alt: routed partition with its two SRAMs at the north edge
 
-   Figure 2. Partition, north up (run release_1_2). The history SRAM
+   Figure 2. Partition, north up (run release_1_2_2). The history SRAM
    lies at the west end of the north edge and the queue SRAM at the east end.
 
 7.4 Pins
@@ -1022,15 +1022,17 @@ large for that reason.
 Stage              Partition, margin   Top, margin and
                    and excess          excess
 =================  ==================  ==================
-Placement          0.44, 0.386 ns      0.83, 0.618 ns
-Clock tree         0.25, 0.192 ns      0.62, 0.394 ns
-Global route       0.10, 0.041 ns      0.18, 0.057 ns
-Detailed route     0.06, 0.005 ns      0.07, 0.013 ns
+Placement          0.44, 0.292 ns      0.83, 0.726 ns
+Clock tree         0.25, 0.068 ns      0.62, 0.401 ns
+Global route       0.10, 0.012 ns      0.18, 0.070 ns
+Detailed route     0.06, 0.005 ns      0.07, 0.027 ns
 =================  ==================  ==================
 
-The excess in the table is that of the released layouts, which are among
-those that set the margins. No endpoint that met a margin failed at
-sign-off.
+The excess in the table is that of the released layouts, which were laid
+out after the margins were set. No endpoint that met a margin failed at
+sign-off. On a layout of release 1.0's RTL through the same flow the top's
+tone-memory data inputs exceeded the placement and clock-tree margins, so
+those two margins do not yet hold for every design.
 
 The hand-off timing model of the top and flat timing of both netlists differ
 in two ways that can only lower the model's slack. The model's port budgets
