@@ -198,6 +198,16 @@ placement's setup repair built on the write fan-out from
 the tree and 2.5 ns on global routes, and the path arrives 1.07 ns later
 there in all.
 
+One more order was tried after the release run and not kept (run
+place_hold_first): hold repair ahead of setup repair at placement, and
+setup repair that removes no buffer, so that setup repair would see the
+hold buffers. On release 1.0's RTL the memories' data inputs then left the
+window and the top kept its clock-tree margin (0.554 ns), but its
+placement margin failed on ``u_fft.u_estimate`` (0.904 ns) and the delay
+bar gave 499 of 500. On the release RTL the partition's placement margin
+failed (0.482 ns), the top's delay bar gave 494 of 500 and sign-off setup
+slack fell to +0.341 and +0.101 ns.
+
 6 Left Open
 ===========
 

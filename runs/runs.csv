@@ -100,3 +100,7 @@ margins_rtl_1_0_hold,cse_channel,final,0.379,0.000,0.066,17,0,773546,46423,relea
 margins_rtl_1_0_hold,ocalyn_cse,final,0.060,0.000,0.083,802,0,681841,39193,sign-off setup +0.060 hold +0.086; excess 1.819 at placement and 0.943 after the tree on tone memory A_DIN[0] over margins 0.83 and 0.62; delay 486 of 500
 release_1_2_2,cse_channel,final,0.383,0.000,0.056,23,0,772408,47120,make signoff from a clean clone of b446c35 (release 1.2.2); SIGNOFF PASS; sign-off setup +0.375 hold +0.049; every stage within its margin (0.292 0.068 0.012 0.005 against 0.44 0.25 0.10 0.06); delay 500 of 500; capacitance 57.8%
 release_1_2_2,ocalyn_cse,final,0.113,0.000,0.081,920,0,700914,40588,SIGNOFF PASS; sign-off setup +0.129 hold +0.083; flat timing setup +0.090 hold +0.049; every stage within its margin (0.726 0.401 0.070 0.027 against 0.83 0.62 0.18 0.07); delay 500 of 500; capacitance 53.0%
+place_hold_first,cse_channel,final,0.340,0.000,0.050,25,0,772207,46709,hold repair ahead of setup repair at placement and no buffer removal (not kept); 7 threads; sign-off setup +0.341 hold +0.045; placement excess 0.482 over its margin 0.44; delay 500 of 500
+place_hold_first,ocalyn_cse,final,0.099,0.000,0.078,915,0,704972,40732,sign-off setup +0.101 hold +0.089; every stage within its margin; delay 494 of 500
+place_hold_first_rtl_1_0,cse_channel,final,0.284,0.000,0.058,30,0,778140,47247,release 1.0 RTL with hold repair ahead of setup repair at placement (not kept); sign-off setup +0.330 hold +0.053; every stage within its margin; delay 500 of 500
+place_hold_first_rtl_1_0,ocalyn_cse,final,0.063,0.000,0.083,947,0,699235,40396,sign-off setup +0.065 hold +0.083; placement excess 0.904 over 0.83 on u_fft.u_estimate; clock tree 0.554 within 0.62; delay 499 of 500
