@@ -137,11 +137,14 @@ tie. N_ID_2 is detected at sample n when
 
 with M the best bin's magnitude and THRESH the 16-bit register of Section 7.
 When any N_ID_2 is detected, one PSS report is issued for sample n, listing
-every N_ID_2. Fields of undetected N_ID_2 are zero. The report leaves
-``pss_valid`` exactly L_P cycles after the ``dfe_valid`` cycle of sample n,
-where L_P is 40 cycles with six lanes. A sample that had to wait for the
-correlator reports later by its wait. A new sample may arrive in the cycle in
-which the waiting one enters the delay line without an overrun.
+every N_ID_2 detected at n. Fields of undetected N_ID_2 are zero. The report
+leaves ``pss_valid`` exactly L_P cycles after the ``dfe_valid`` cycle of
+sample n, where L_P is 40 cycles with six lanes. A sample that had to wait
+for the correlator reports later by its wait. A new sample may arrive in the
+cycle in which the waiting one enters the delay line without an overrun.
+
+The sector test of Section 4.4 adds entries to candidates only. A PSS report
+lists the N_ID_2 that passed the threshold test at its sample and no other.
 
 4.4 Candidates
 --------------
@@ -153,6 +156,23 @@ formed. Its peak sample p is the sample of the largest of those maxima (the
 earliest on a tie), and it lists each N_ID_2 detected in the window with its
 best bin and the offset of its own sample from p (-15 to +15). Co-sited
 sectors therefore form one candidate.
+
+A weaker sector of the same site is found by the sector test at the peak
+sample. At every sample n of the window at which some N_ID_2 is detected,
+the lead L(n) is the largest M among the N_ID_2 detected at n. When L(n) is
+larger than every maximum kept so far in the window, or n opens the window,
+the partition records which N_ID_2 pass
+
+    16 x M > SECTOR_RATIO x L(n)
+
+with M each N_ID_2's best-bin magnitude at n and SECTOR_RATIO the field of
+CTRL (Section 7). With SECTOR_RATIO at 0 none passes. The record of the last
+such sample, which is p, is used when the window closes: every N_ID_2 that
+passed there and was not detected anywhere in the window joins the candidate
+with offset 0 and with the bin of the entry that gives p. Co-sited sectors
+share the site's carrier frequency, so that bin is theirs as well, while
+their own best bin at p can be taken by another sector's PSS. An N_ID_2
+detected in the window keeps its own maximum, bin and offset.
 
 The PSS symbol of a candidate is samples p - 127 to p. Its SSS symbol is
 samples p - 127 + D to p + D, with D the SSS offset register. Once sample p + D
@@ -271,7 +291,7 @@ Bits       Field
 [59]       drop: an SSS report was dropped since the last SSS beat
 [58]       0
 [57:56]    bin used for the transform
-[55:32]    peak sample index p
+[55:32]    sample index of the entry, p plus its offset (Section 5.2), modulo 2^24
 [31:22]    PCI = 3 N_ID_1 + N_ID_2
 [21:0]     metric, min(2^22 - 1, abs(re) + abs(im)) of the winning accumulator
 =========  ================================================
@@ -369,9 +389,9 @@ core when COMMIT is written. The partition registers are given below.
 =======  ============  =====  =======  ================================================
 Addr     Name          Bits   Reset    Function
 =======  ============  =====  =======  ================================================
-0x00     CTRL          [1:0]  0x03     [0] search enable, [1] AGC enable
+0x00     CTRL          [5:0]  0x13     [0] search enable, [1] AGC enable, [5:2] SECTOR_RATIO
 0x01     THRESH_LO     [7:0]  0x00     detection threshold, low byte
-0x02     THRESH_HI     [7:0]  0x04     detection threshold, high byte
+0x02     THRESH_HI     [7:0]  0x02     detection threshold, high byte
 0x03     SSS_OFF_LO    [7:0]  0x12     SSS offset D, low byte
 0x04     SSS_OFF_HI    [0]    0x01     SSS offset D, bit 8
 0x05     AGC_TARGET    [7:0]  0x20     target mean power / 64

@@ -142,14 +142,52 @@ before the magnitudes reach the test.
 THRESH must be kept at 0x0200 or above. At 0x0100 the reference model
 detects a cell 12 dB above the noise also 128 samples before its peak, where
 the cyclic prefix of the PSS symbol matches the last taps of the replica. No
-such detection appears at 0x0200 and above. The reset value is 0x0400.
+such detection appears at 0x0200 and above. Over 400 draws of noise alone
+(480,000 samples) the largest M^2/E was 437, and 128 samples before a cell's
+peak it was at most 381 (model run false_reports).
 
-At that floor a sector 6 dB below the strongest of its site is not detected.
-It holds about a seventh of the window's energy, and its M^2/E is about 400
-on one path and 218 to 397 on a second path 4 samples late at -3 dB, below
-512. Below about 0x0110 noise and the data symbols of the stronger sectors
-give false detections. The top bench's co-sited site cases therefore run at
-0x0140.
+The reset value of THRESH is 0x0200. M^2/E does not grow with the SNR once
+the noise is small against the site, because E holds every sector's
+energy. Through the two-path channel of Section 3.3 a site of three equal
+sectors gave a median M^2/E of 612 to 758 and at most 983 over 400 draws at
+each of 18, 30 and 40 dB (model run sector_ratio), so with the reset value
+of release 1.2.2, 0x0400, such a site was never detected. A site of sectors
+at 0, -3 and -6 dB through two paths was lost at 39 of 200 draws at 18 dB
+(model run sector_table).
+
+A sector 6 dB below the strongest of its site holds about a seventh of the
+window's energy. Its M^2/E is about 400 on one path and 218 to 397 on two
+paths, below the floor, so the threshold test alone cannot find it without
+false detections from noise and from the stronger sectors' data symbols.
+The sector test of the Ocalyn-CSE Interface Specification, Section 4.4,
+therefore compares each N_ID_2 with the candidate's lead at the peak sample,
+where the sectors of one site peak together. The reference model gives the
+figures below for the ratio M / L(n) at that sample: for sectors of sites at
+0, -3 and -6 dB, the strongest 18 dB over noise of 3 units, over 400 sites
+at each of +5, +10 and -12 kHz, and for an N_ID_2 that is absent from a site
+of one sector at 12 to 30 dB over noise, at every 1 kHz from -20 to +20 kHz
+(30 draws each).
+
+=======================================  ===========  ===========
+Ratio M / L at the peak sample           One path     Two paths
+=======================================  ===========  ===========
+Sector at -3 dB, lowest of 1,200         0.62         0.55
+Sector at -6 dB, lowest of 1,200         0.44         0.36
+Absent N_ID_2, highest of 4,920          0.09         0.17
+=======================================  ===========  ===========
+
+These figures come from the model run sector_ratio.
+
+SECTOR_RATIO must be kept at 4 or 5 (a ratio of 0.25 or 0.31, -12 or -10
+dB). At 3 the two-path draws at 6 dB over noise put an absent N_ID_2 into
+6 of 204 candidates, and at 2 into 122. At 6 two of 200 sectors at -6 dB
+through two paths were missed. The reset value is 4. At any ratio the test
+adds entries only where the threshold test has found a site, so noise and
+the cyclic-prefix case of W2 add nothing.
+
+The sector test is made in ``cse_window`` from the detections that the PSS
+report also takes, so the report does not wait for it and L_P is unchanged.
+Its record is three bits.
 
 The magnitude approximation is up to 11.8% above the true magnitude. Midway
 between two bin centres the true magnitudes of the two bins differ by less
@@ -490,7 +528,10 @@ Total                                                                2,539
 
 The top testbench measures the same interval (bench figure sss_cycles, top
 bench run test=workload). Each further N_ID_2 of a co-sited candidate adds
-one search and its hand-over, 1,555 cycles. Each further distinct bin or
+one search and its hand-over, 1,555 cycles. The entries that the sector
+test adds share the peak entry's bin and offset, so a site of three sectors
+is one job of three searches, 2,539 + 2 x 1,555 = 5,649 cycles, with its
+three SSS beats 1,555 cycles apart. Each further distinct bin or
 offset adds a job with its own two transforms, and its fetch overlaps the
 search before it.
 

@@ -21,9 +21,9 @@ SSS_OFFSET_MAX = 380
 # Registers
 
 REGISTER_RESET = {
-    0x00: 0x03,
+    0x00: 0x13,
     0x01: 0x00,
-    0x02: 0x04,
+    0x02: 0x02,
     0x03: 0x12,
     0x04: 0x01,
     0x05: 0x20,
@@ -31,15 +31,15 @@ REGISTER_RESET = {
     0x07: 0x20,
 }
 
-REGISTER_WIDTH = {0x00: 0x03, 0x04: 0x01, 0x07: 0x3F}
+REGISTER_WIDTH = {0x00: 0x3F, 0x04: 0x01, 0x07: 0x3F}
 
 COMMIT = 0x0F
 
 
 @dataclass
 class Registers:
-    ctrl: int = 0x03
-    thresh: int = 0x0400
+    ctrl: int = 0x13
+    thresh: int = 0x0200
     sss_offset: int = nr_sync.DEFAULT_SSS_OFFSET
     agc_target: int = 0x20
     agc_band: int = 0x08
@@ -52,6 +52,10 @@ class Registers:
     @property
     def agc_enable(self):
         return bool(self.ctrl & 2)
+
+    @property
+    def sector_ratio(self):
+        return self.ctrl >> 2 & 0xF
 
     @classmethod
     def from_writes(cls, writes):
@@ -171,7 +175,19 @@ def detect(magnitude, energy, thresh):
     return best_bin, best, best * best > energy[:, None] * thresh
 
 
-def reports_and_candidates(best_bin, best, detected, sss_offset, result):
+def sector_test(best, detected, ratio):
+    """N_ID_2 mask of the sector test at one sample, and the lead magnitude.
+
+    The lead is the largest magnitude that passed THRESH. Every N_ID_2 with
+    16 M > SECTOR_RATIO x lead passes; a ratio of 0 passes none.
+    """
+    lead = max(int(best[i]) for i in range(3) if detected[i])
+    if ratio == 0:
+        return 0, lead
+    return sum(1 << i for i in range(3) if 16 * int(best[i]) > ratio * lead), lead
+
+
+def reports_and_candidates(best_bin, best, detected, sss_offset, result, ratio=0):
     pending = []
     window_start = None
     kept = None
@@ -192,6 +208,12 @@ def reports_and_candidates(best_bin, best, detected, sss_offset, result):
             if window_start is None:
                 window_start = n
                 kept = [None, None, None]
+                largest = -1
+            # sector test at the sample that holds the window's largest so far
+            passed, lead = sector_test(best[n], detected[n], ratio)
+            if lead > largest:
+                largest = lead
+                sector_mask = passed
             for nid2 in range(3):
                 if detected[n, nid2] and (kept[nid2] is None or best[n, nid2] > kept[nid2][0]):
                     kept[nid2] = (int(best[n, nid2]), int(best_bin[n, nid2]), n)
@@ -201,6 +223,12 @@ def reports_and_candidates(best_bin, best, detected, sss_offset, result):
             entries = [entry for entry in kept if entry is not None]
             largest = max(entry[0] for entry in entries)
             peak = min(entry[2] for entry in entries if entry[0] == largest)
+            # co-sited sectors share the carrier, so a sector found by the
+            # sector test takes the bin of the entry that gives the peak
+            lead_bin = next(entry[1] for entry in entries if entry[0] == largest and entry[2] == peak)
+            for i in range(3):
+                if kept[i] is None and sector_mask >> i & 1:
+                    kept[i] = (None, lead_bin, peak)
             mask = sum(1 << i for i in range(3) if kept[i] is not None)
             bins = tuple(kept[i][1] if kept[i] is not None else 0 for i in range(3))
             offsets = tuple(kept[i][2] - peak if kept[i] is not None else 0 for i in range(3))
@@ -235,7 +263,7 @@ def run(raw_real, raw_imag, registers=None, table=None):
         return result
 
     best_bin, best, detected = detect(magnitude, energy, registers.thresh)
-    return reports_and_candidates(best_bin, best, detected, registers.sss_offset, result)
+    return reports_and_candidates(best_bin, best, detected, registers.sss_offset, result, registers.sector_ratio)
 
 
 def symbol_windows(raw_real, raw_imag, candidate, sss_offset):

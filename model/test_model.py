@@ -188,6 +188,52 @@ def test_candidate_window_merges_sectors():
     assert (second.peak, second.mask, second.formed) == (216, 0b100, 231)
 
 
+def test_sector_test_at_peak():
+    # N_ID_2 1 passes the ratio at the peak sample 203 only; N_ID_2 2 passes
+    # at 200, which the later and larger lead at 203 replaces
+    length = 1000
+    best_bin, best, detected = detections(length, [(200, 0, 800, 1), (203, 0, 1600, 3)])
+    best[200] = (800, 100, 500)
+    best[203] = (1600, 401, 399)
+    best_bin[203] = (3, 0, 2)
+    result = partition.reports_and_candidates(best_bin, best, detected, 274, partition.PartitionResult(), ratio=4)
+    candidate, = result.candidates
+    assert (candidate.peak, candidate.mask, candidate.bins, candidate.offsets) == (203, 0b011, (3, 3, 0), (0, 0, 0))
+    assert [report.mask for report in result.reports] == [0b001, 0b001]
+
+    # 16 M > ratio x lead is strict, and a ratio of 0 adds nothing
+    best[203] = (1600, 400, 399)
+    result = partition.reports_and_candidates(best_bin, best, detected, 274, partition.PartitionResult(), ratio=4)
+    assert result.candidates[0].mask == 0b001
+    best[203] = (1600, 1599, 1599)
+    result = partition.reports_and_candidates(best_bin, best, detected, 274, partition.PartitionResult(), ratio=0)
+    assert result.candidates[0].mask == 0b001
+
+
+def test_sector_test_keeps_detected_entry():
+    # An N_ID_2 detected elsewhere in the window keeps its own sample and bin
+    events = [(200, 0, 1600, 1), (206, 2, 700, 3)]
+    best_bin, best, detected = detections(1000, events)
+    best[200, 2] = 1000
+    result = partition.reports_and_candidates(best_bin, best, detected, 274, partition.PartitionResult(), ratio=4)
+    candidate, = result.candidates
+    assert (candidate.mask, candidate.bins, candidate.offsets) == (0b101, (1, 0, 3), (0, 0, 6))
+
+
+def test_sss_result_gives_entry_sample():
+    cell = channel.Cell(3 * 77 + 1, 300, 5e3, 18.0)
+    rng = np.random.default_rng(5)
+    real, imag = channel.quantize(channel.received(1000, [cell], 3.0, rng))
+    candidate = partition.Candidate((1 << 24) - 3, 0b010, (0, 2, 0), formed=0, offsets=(0, 6, 0))
+    registers = partition.Registers()
+    shifted = partition.Candidate(300 - 6, 0b010, (0, 2, 0), formed=0, offsets=(0, 6, 0))
+    pss, sss = partition.symbol_windows(real, imag, shifted, registers.sss_offset)
+    result, = top.candidate_results(shifted, pss, sss)
+    assert result.peak == 300 and result.pci == cell.pci
+    result, = top.candidate_results(candidate, pss, sss)
+    assert result.peak == 3
+
+
 def test_pending_limit_drops_third():
     events = [(200, 0, 900, 0), (300, 1, 900, 1), (400, 2, 900, 2), (600, 0, 900, 3)]
     result = partition.reports_and_candidates(*detections(1200, events), 274, partition.PartitionResult())
@@ -205,7 +251,8 @@ def test_copy_before_formation_in_one_sample():
 
 def test_registers():
     registers = partition.Registers.from_writes([])
-    assert (registers.thresh, registers.sss_offset, registers.gain_init) == (0x0400, 274, 0x20)
+    assert (registers.thresh, registers.sss_offset, registers.gain_init) == (0x0200, 274, 0x20)
+    assert (registers.ctrl, registers.sector_ratio) == (0x13, 4)
     registers = partition.Registers.from_writes([(0x03, 0x7C), (0x04, 0x01), (0x0F, 0)])
     assert registers.sss_offset == 380
     registers = partition.Registers.from_writes([(0x03, 0xFF), (0x04, 0x01), (0x0F, 0), (0x03, 0x10)])
@@ -213,7 +260,9 @@ def test_registers():
     registers = partition.Registers.from_writes([(0x03, 0x10), (0x04, 0x00), (0x0F, 0)])
     assert registers.sss_offset == 128
     registers = partition.Registers.from_writes([(0x02, 0x01)])
-    assert registers.thresh == 0x0400
+    assert registers.thresh == 0x0200
+    registers = partition.Registers.from_writes([(0x00, 0xFF), (0x0F, 0)])
+    assert (registers.ctrl, registers.sector_ratio) == (0x3F, 15)
 
 
 def test_agc_steps():

@@ -210,7 +210,7 @@ def search_result(candidate, tones, nid2, bin_index):
     nid1, accumulator = search(*tones, nid2)
     metric = min(METRIC_MAX, int(round(abs(accumulator[nid1].real) + abs(accumulator[nid1].imag))))
     margin = phase_margin(accumulator, nid1)
-    return SssResult(candidate.peak, 3 * nid1 + nid2, bin_index, metric, float(margin))
+    return SssResult((candidate.peak + candidate.offsets[nid2]) & 0xFFFFFF, 3 * nid1 + nid2, bin_index, metric, float(margin))
 
 
 def service_cycles(candidate):
