@@ -257,4 +257,4 @@ The following were not part of the run:
       ci: make check passed in 49 minutes
 
   A later commit runs the two levels' benches side by side; its own dry run
-  is given in the README.
+  is given in runs record release_1_2_1, Section 7.
