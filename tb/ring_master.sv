@@ -83,7 +83,6 @@ module ring_master #(
 
     task automatic post(input int kind, input int node, input logic [23:0] first, input logic [23:0] second,
                         input int bit_index);
-        int ticket;
         wait (!request_open);
         request_open   = 1'b1;
         request_kind   = kind;
@@ -92,8 +91,11 @@ module ring_master #(
         request_second = second;
         request_bit    = bit_index;
         requests_posted++;
-        ticket = requests_posted;
-        wait (requests_served == ticket);
+
+        // The wait names no local variable, so that every copy of this task
+        // shares one trigger. A local in it gave each call site a trigger of
+        // its own, which the simulator then checked in every time step.
+        wait (requests_served == requests_posted);
         request_open = 1'b0;
     endtask
 
