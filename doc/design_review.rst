@@ -313,3 +313,143 @@ L5   low       An early entry's window holds -t          Accepted. No wrong PCI 
 The review did not check timing (the sign-off does), the netlists' simulation
 (the sign-off's gate simulation does), LANES other than 6, and resets in each
 cycle of a fetch with an odd offset.
+
+7 Review of the Sector Test Change
+==================================
+
+The sector test, its ratio (first planned as a field of CTRL), the THRESH
+reset of 0x0200 and the entry's own sample in the SSS beat were reviewed in
+the same way, from the requirements, the plan, the specifications, the
+reference model and the RTL that the change will alter, before that RTL was
+written. The model
+runs named in the Ocalyn-CSE Design Specification, Section 2.3 were repeated
+and gave its figures (ratios 0.62, 0.44 and 0.09 on one path and 0.55, 0.36
+and 0.17 on two, a largest M^2/E of 983, 39 of 200 sites lost at 0x0400, no
+absent N_ID_2 in 2,040 sites). Further model runs placed one and two sectors
+at every 1 kHz from -20 to +20 kHz at 12 to 30 dB, with and without data
+symbols around the burst, and covered timing between samples, two sites in
+one window, other two-path channels, the cyclic prefix of W2 and 8 million
+samples of noise alone. Noise alone gave a largest M^2/E of 486, and 128
+samples before a cell's peak the largest was 340, so neither reaches 0x0200.
+The sector test lies outside the report path, so the sample interval of 32
+cycles and L_P of 40 cycles are unchanged. The findings are listed below,
+with the state of each once the RTL was written.
+
+===  ========  ========================================  ========================================  ==============================
+ID   Severity  Failing case                              Fix or status                             Covered by
+===  ========  ========================================  ========================================  ==============================
+T1   high      A site whose timing lies between two      Open. The threshold test must find the    runs of the review only; no
+               samples loses up to 3.9 dB at its peak    strongest sector first, so the sector     run in the tree draws timing
+               sample, and its lead falls under THRESH   test cannot help, and a lower THRESH      between samples.
+               0x0200, so no report, candidate or        breaks the usage rule of W2. The
+               sector test follows. With the timing      Ocalyn-CSE Design Specification, Section
+               drawn uniformly between samples (400      2.3 states the loss.
+               sites, 18 dB, reset values) three equal
+               sectors on two paths gave no candidate
+               at 96 sites, and sectors at 0, -3 and -6
+               dB at 30 (91 of 1,200 sectors missing).
+               At half a sample 190 of 200 equal sites
+               were lost. Every model run of the
+               Ocalyn-CSE Design Specification, Section
+               2.3 places cells on whole samples.
+T2   high      Two sites of sectors at 0, -3 and -6 dB   Open. A rule that keeps sector entries    model run two_sites at
+               through two paths share a window, the     out of a window whose kept entries lie    SECTOR_RATIO 0 and 5: right
+               second 0 to 15 samples later, 3 dB        more than 2 samples apart changed none    PCIs 99 to 150 and 245 to 278
+               weaker or stronger, at one bin or at      of these results, because the second      of 600, wrong 0 to 6 and 14 to
+               opposite bins (100 draws each). Only the  site's sectors mostly stay under THRESH.  55 of some 300 searches.
+               entries that the sector test adds differ  The weak sectors are real and their
+               between the two settings. With            searches see the other site's SSS. A
+               SECTOR_RATIO 4, 27 to 59 of about 300     winner-to-runner-up figure in the SSS
+               searches gave a PCI of neither site,      beat is the planned fix.
+               against 0 to 3 of about 105 with
+               SECTOR_RATIO 0.
+T3   medium    Two sectors (0 and 0 dB, or 0 and -1 dB)  Fixed. SECTOR_RATIO resets to 5 and must  model run false_reports, rows
+               through two equal paths, the second 6 or  be kept there. At 4 the run put an        of two-sector sites through
+               8 samples late and inside the cyclic      absent N_ID_2 into 20 of 2,040            two equal paths 6 and 8
+               prefix. The absent N_ID_2 reached 0.259   candidates of two-sector sites through    samples apart, which fail at
+               of the lead and joined 1 or 2 of 500      equal paths, at 5 into none, and model    4.
+               candidates at SECTOR_RATIO 4, each        run sector_table misses no sector at 5.
+               giving a PCI that does not exist (metric
+               7,000 to 9,900, against 18,390 or more
+               for real sectors). On the channel of
+               Section 3.3 two-sector sites reach 0.20,
+               above the 0.17 of Section 2.3, which
+               comes from one-sector sites.
+T4   medium    Model run sector_table fails 2 of its 12  Open. The Ocalyn-CSE Design               model run sector_table, 2 of
+               judged rows. Through two paths at a bin   Specification, Section 2.3 states the     12 judged rows failing,
+               centre, 3 of 200 sectors at -6 dB get a   wrong PCIs, which come from the search    listed.
+               wrong PCI at THRESH 0x0200 and at reset,  of a correct candidate, and the run
+               and 9 of 200 at up to 20 kHz (listed      keeps the two rows as failing.
+               rows). Such sectors were missing before
+               the change and are now reported with a
+               wrong PCI. Section 2.3 states only that
+               none is missing.
+T5   medium    Three equal sectors through two equal     Open, with T1. The Ocalyn-CSE Design      runs of the review only.
+               paths (the second 2, 4 or 8 samples       Specification, Section 2.3 states the
+               late) at whole-sample timing. The lead's  loss.
+               M^2/E falls to 448, and 2 to 7 of 200
+               sites gave no candidate at THRESH
+               0x0200. The sector test cannot help,
+               because it runs only where the lead
+               passes THRESH.
+T6   medium    Software for release 1.2.2 writes CTRL    Fixed. SECTOR_RATIO has a register of     partition bench, register
+               as 0x01 or 0x03, and so do channel 1 of   its own at 0x08, reset 5 (T3), which      resets and a commit of CTRL
+               the noise case (0x01) and channel 3 of    COMMIT copies with registers 0x00 to      0x03 before a site whose -6 dB
+               offset380 (0x02). Each such write now     0x07. CTRL keeps bits [1:0] and its       sector must still join.
+               sets SECTOR_RATIO to 0 and turns the      reset of 0x03.
+               sector test off without notice.
+T7   medium    At this change the reference model's own  Fixed. The RTL, the regenerated cases     reference model tests, and
+               tests fail, since 11 case files of        and the bench land together, as for V1,   partition and top bench site
+               dense, late_entries, offset380,           with site cases at reset values.          cases at reset values.
+               site_paths and windows are out of date,
+               and no build target runs those tests. No
+               bench case exercises the sector test:
+               the site cases run at THRESH 0x0140,
+               where every sector passes the threshold.
+T8   low       A site of three sectors is one job of     Open. The Ocalyn-CSE Design               none yet.
+               three searches, 5,649 cycles, as Section  Specification, Section 3.4 gives the
+               3.4 gives. With two such sites per        search time of a three-sector site. The
+               channel on all four channels in each SSB  rate of such sites that the engine
+               of a burst of eight (30 kHz, case C       sustains is not yet stated.
+               timing), 7 of 64 candidates find no slot
+               by sample p + 382 and are dropped,
+               against none with one search a
+               candidate. The SSS queue of four now
+               fills after 6,220 cycles of rpt_tready
+               low, against 10,156.
+T9   low       The Ocalyn-CSE Interface Specification    Fixed in the Ocalyn-CSE Interface         partition bench, sector cases.
+               does not give the bin of a sector entry   Specification, Sections 4.4 and 5.2: the
+               when two N_ID_2 share the largest         lowest N_ID_2 gives p and its bin on
+               maximum at p in different bins (the       equal maxima, a sector entry has offset
+               model and cse_window take the lowest      0 and no PSS field, clearing CTRL[0]
+               N_ID_2). Its Section 5.2 defines an       discards an open window, and a commit
+               offset from the entry's own maximum,      that a sample's steps span may judge it
+               which a sector entry lacks. Neither       with old and new values.
+               document says what a commit that clears
+               CTRL[0] or changes SECTOR_RATIO does to
+               an open window, and the PSS beat at p
+               has no field for a sector entry.
+T10  low       The sector test must compare L(n) with    Fixed. cse_window records one cycle       partition bench, every
+               the kept maxima before the sample's own   after the sample, when the entry that     candidate word checked whole.
+               update. Compared after it, L(n) equals    wins the window holds that sample, which  Top bench run test=windows,
+               its own maximum and only the opening      is the rule of L(n) against the maxima    every SSS beat's sample
+               sample records. The record of the         held before it, and the record is in      checked.
+               closing sample must be in place when the  place one cycle before the word is
+               word is taken two cycles after the        taken. cse_sss_sched adds each N_ID_2's
+               close. cse_sss_sched gives every search   own offset to p, modulo 2^24.
+               the job's peak and its lead's offset,
+               while a member may lie 2 samples from
+               the lead, and p plus the offset wraps at
+               2^24.
+T11  low       At 30 dB over the noise of 3 units, with  Fixed in the text. The Ocalyn-CSE Design  model run sector_ratio.
+               the AGC off, 25% to 32% of the samples    Specification, Section 2.3 gives the
+               in model runs sector_ratio and            equal-sector figures at 18 and 24 dB,
+               false_reports are clipped at the 8-bit    where the samples do not clip.
+               limits, and more at 40 dB. The fall of
+               the median M^2/E from 758 to 612 with
+               SNR in Section 2.3 comes from that
+               clipping. With the samples at the AGC
+               target level, three equal sectors
+               through two paths give a median of 735
+               to 739 at both 18 and 30 dB.
+===  ========  ========================================  ========================================  ==============================

@@ -165,14 +165,23 @@ the partition records which N_ID_2 pass
 
     16 x M > SECTOR_RATIO x L(n)
 
-with M each N_ID_2's best-bin magnitude at n and SECTOR_RATIO the field of
-CTRL (Section 7). With SECTOR_RATIO at 0 none passes. The record of the last
+with M each N_ID_2's best-bin magnitude at n and SECTOR_RATIO the register
+of Section 7. With SECTOR_RATIO at 0 none passes. The record of the last
 such sample, which is p, is used when the window closes: every N_ID_2 that
-passed there and was not detected anywhere in the window joins the candidate
-with offset 0 and with the bin of the entry that gives p. Co-sited sectors
-share the site's carrier frequency, so that bin is theirs as well, while
-their own best bin at p can be taken by another sector's PSS. An N_ID_2
-detected in the window keeps its own maximum, bin and offset.
+passed there and was not detected anywhere in the window joins the
+candidate with offset 0 and with the bin of the entry that gives p. When
+entries of two N_ID_2 share the largest maximum at p, the lower N_ID_2
+gives p and its bin. Co-sited sectors share the site's carrier frequency,
+so that bin is theirs as well, while their own best bin at p can be taken
+by another sector's PSS. An N_ID_2 detected in the window keeps its own
+maximum, bin and offset. An entry of the sector test has no field in any
+PSS report.
+
+A commit takes effect in the cycle in which the core's copies load. A
+commit that clears CTRL[0] discards an open window without a candidate. A
+sample whose detection or sector test spans that cycle may be judged with
+the old values in one step and the new in another, so THRESH and
+SECTOR_RATIO are best changed with CTRL[0] clear.
 
 The PSS symbol of a candidate is samples p - 127 to p. Its SSS symbol is
 samples p - 127 + D to p + D, with D the SSS offset register. Once sample p + D
@@ -237,7 +246,7 @@ Bits       Field
 
 The presented candidate ``cand_data`` is given below. The offset of an
 N_ID_2 is the sample of its own largest maximum in the window minus p, so the
-entry that gives p has offset 0. The bin and offset of an N_ID_2 that is not
+entry that gives p has offset 0, as has an entry of the sector test. The bin and offset of an N_ID_2 that is not
 in the mask are 0.
 
 =========  ================================================
@@ -389,7 +398,7 @@ core when COMMIT is written. The partition registers are given below.
 =======  ============  =====  =======  ================================================
 Addr     Name          Bits   Reset    Function
 =======  ============  =====  =======  ================================================
-0x00     CTRL          [5:0]  0x13     [0] search enable, [1] AGC enable, [5:2] SECTOR_RATIO
+0x00     CTRL          [1:0]  0x03     [0] search enable, [1] AGC enable
 0x01     THRESH_LO     [7:0]  0x00     detection threshold, low byte
 0x02     THRESH_HI     [7:0]  0x02     detection threshold, high byte
 0x03     SSS_OFF_LO    [7:0]  0x12     SSS offset D, low byte
@@ -397,7 +406,8 @@ Addr     Name          Bits   Reset    Function
 0x05     AGC_TARGET    [7:0]  0x20     target mean power / 64
 0x06     AGC_BAND      [7:0]  0x08     dead band / 64
 0x07     GAIN_INIT     [5:0]  0x20     gain after reset, and with AGC off
-0x0F     COMMIT        write  -        copies registers 0x00 to 0x07 into the core
+0x08     SECTOR_RATIO  [3:0]  0x05     sector test ratio in sixteenths, 0 turns the test off
+0x0F     COMMIT        write  -        copies registers 0x00 to 0x08 into the core
 0x10     STATUS        [2:0]  -        [0] commit pending, [1] snapshot pending, [2] core in reset
 0x11     SNAP          write  -        requests a snapshot of registers 0x12 to 0x17
 0x12     GAIN          [5:0]  0x00     gain word

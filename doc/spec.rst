@@ -149,11 +149,19 @@ peak it was at most 381 (model run false_reports).
 The reset value of THRESH is 0x0200. M^2/E does not grow with the SNR once
 the noise is small against the site, because E holds every sector's
 energy. Through the two-path channel of Section 3.3 a site of three equal
-sectors gave a median M^2/E of 612 to 758 and at most 983 over 400 draws at
-each of 18, 30 and 40 dB (model run sector_ratio), so with the reset value
-of release 1.2.2, 0x0400, such a site was never detected. A site of sectors
-at 0, -3 and -6 dB through two paths was lost at 39 of 200 draws at 18 dB
+sectors gave a median M^2/E of 758 and 755 and at most 909 and 936 over 400
+draws at 18 and 24 dB (model run sector_ratio), so with the reset value of
+release 1.2.2, 0x0400, such a site was never detected. A site of sectors at
+0, -3 and -6 dB through two paths was lost at 39 of 200 draws at 18 dB
 (model run sector_table).
+
+Even at 0x0200 a site can be lost whole, since the threshold test must
+first find its strongest sector. A peak that falls between two samples
+loses up to 3.9 dB, and a site of three equal sectors through two paths
+whose timing lies half a sample off was lost at 190 of 200 draws in the
+review of this change (Ocalyn-CSE Design Review, finding T1). Three equal
+sectors through two equal paths were lost at 2 to 7 of 200 draws (T5).
+These limits are those of the threshold floor and stay open.
 
 A sector 6 dB below the strongest of its site holds about a seventh of the
 window's energy. Its M^2/E is about 400 on one path and 218 to 397 on two
@@ -178,16 +186,47 @@ Absent N_ID_2, highest of 4,920          0.09         0.17
 
 These figures come from the model run sector_ratio.
 
-SECTOR_RATIO must be kept at 4 or 5 (a ratio of 0.25 or 0.31, -12 or -10
-dB). At 3 the two-path draws at 6 dB over noise put an absent N_ID_2 into
-6 of 204 candidates, and at 2 into 122. At 6 two of 200 sectors at -6 dB
-through two paths were missed. The reset value is 4. At any ratio the test
-adds entries only where the threshold test has found a site, so noise and
-the cyclic-prefix case of W2 add nothing.
+SECTOR_RATIO must be kept at 5 (a ratio of 0.31, -10 dB), its reset value.
+At 4, sites of two sectors through two equal paths 6 or 8 samples apart put
+an absent N_ID_2 into 20 of 2,040 candidates, whose searches give PCIs
+that do not exist, and at 3 the one-sector draws through two paths at 6 dB
+over noise put one into 6 of 204. At 6, 2 of 200 sectors at -6 dB through
+two paths were missed at up to 20 kHz from a bin centre (model runs
+false_reports and sector_table). At 5 neither run shows a missing sector or
+an absent N_ID_2. At any ratio the test adds entries only where the
+threshold test has found a site, so noise and the cyclic-prefix case of W2
+add nothing.
+
+The sector test brings weaker sectors to a search that is limited by their
+SINR. Through two paths at a bin centre, 3 of 200 sectors at -6 dB get a
+wrong PCI from the search of a correct candidate (9 of 200 at up to 20 kHz
+from a centre), where release 1.2.2 reported none of them. Where a second
+site shares the window, the sectors of the first that the test adds are
+searched against the second site's SSS as well. Over 100 draws of two
+such sites for each spacing from 0 to 15 samples, level and pair of bins,
+the test raised the right PCIs from 99 to 150 of 600 to 245 to 278, and 14
+to 55 of some 300 searches gave a PCI of neither site, against none to 6 of
+101 to 156 without it (model run two_sites, Ocalyn-CSE Design Review,
+findings T2 and T4). Both stay open.
+Each SSS beat carries the winner's metric, and the reference model gives
+such wrong PCIs a lower winner-to-runner-up ratio than most right ones, so
+a runner-up figure in the beat is the planned next step.
 
 The sector test is made in ``cse_window`` from the detections that the PSS
 report also takes, so the report does not wait for it and L_P is unchanged.
-Its record is three bits.
+One cycle after a sample's detections are taken, the window's entries
+already hold that sample's maxima. The sample is then the window's peak so
+far exactly when the entry that wins the window (largest maximum, earliest
+sample, lowest N_ID_2) holds it, and the three comparisons are recorded.
+The record of the window's last sample is in place before the candidate word
+is taken two cycles after the close. Its record is three bits.
+
+The sector test adds cells to the partition, and their area is
+recovered within the partition's own peak unit. Each lane's magnitude
+max + floor(min / 2) of two parts below 2^17 stays below 2^18, so it is
+held in 18 bits rather than 19, and it is registered as one sum rather than
+as its two parts (35 bits), which the next cycle added. That removes 120
+flip-flops, and the utilization at the floorplan stays at 61.7%.
 
 The magnitude approximation is up to 11.8% above the true magnitude. Midway
 between two bin centres the true magnitudes of the two bins differ by less

@@ -21,7 +21,7 @@ SSS_OFFSET_MAX = 380
 # Registers
 
 REGISTER_RESET = {
-    0x00: 0x13,
+    0x00: 0x03,
     0x01: 0x00,
     0x02: 0x02,
     0x03: 0x12,
@@ -29,21 +29,23 @@ REGISTER_RESET = {
     0x05: 0x20,
     0x06: 0x08,
     0x07: 0x20,
+    0x08: 0x05,
 }
 
-REGISTER_WIDTH = {0x00: 0x3F, 0x04: 0x01, 0x07: 0x3F}
+REGISTER_WIDTH = {0x00: 0x03, 0x04: 0x01, 0x07: 0x3F, 0x08: 0x0F}
 
 COMMIT = 0x0F
 
 
 @dataclass
 class Registers:
-    ctrl: int = 0x13
+    ctrl: int = 0x03
     thresh: int = 0x0200
     sss_offset: int = nr_sync.DEFAULT_SSS_OFFSET
     agc_target: int = 0x20
     agc_band: int = 0x08
     gain_init: int = 0x20
+    sector_ratio: int = 0x05
 
     @property
     def search_enable(self):
@@ -52,10 +54,6 @@ class Registers:
     @property
     def agc_enable(self):
         return bool(self.ctrl & 2)
-
-    @property
-    def sector_ratio(self):
-        return self.ctrl >> 2 & 0xF
 
     @classmethod
     def from_writes(cls, writes):
@@ -75,6 +73,7 @@ class Registers:
             agc_target=core[0x05],
             agc_band=core[0x06],
             gain_init=core[0x07],
+            sector_ratio=core[0x08],
         )
 
 

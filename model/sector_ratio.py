@@ -96,7 +96,7 @@ def main():
             values = np.array(list(pool.map(absent, jobs, chunksize=20)))
             print(f"{name:10s} absent N_ID_2, {len(values)} sites: highest {values.max():.3f}, "
                   f"99.9th percentile {np.percentile(values, 99.9):.3f}")
-            for snr in (18, 30, 40):
+            for snr in (18, 24):
                 jobs = [(paths, snr, 500000 + 100000 * index + 1000 * snr + seed) for seed in range(SITES)]
                 values = np.array(list(pool.map(equal_sectors, jobs, chunksize=20)))
                 print(f"{name:10s} three equal sectors at {snr} dB, {SITES} sites: largest M^2/E "

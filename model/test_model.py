@@ -252,7 +252,7 @@ def test_copy_before_formation_in_one_sample():
 def test_registers():
     registers = partition.Registers.from_writes([])
     assert (registers.thresh, registers.sss_offset, registers.gain_init) == (0x0200, 274, 0x20)
-    assert (registers.ctrl, registers.sector_ratio) == (0x13, 4)
+    assert (registers.ctrl, registers.sector_ratio) == (0x03, 5)
     registers = partition.Registers.from_writes([(0x03, 0x7C), (0x04, 0x01), (0x0F, 0)])
     assert registers.sss_offset == 380
     registers = partition.Registers.from_writes([(0x03, 0xFF), (0x04, 0x01), (0x0F, 0), (0x03, 0x10)])
@@ -261,8 +261,10 @@ def test_registers():
     assert registers.sss_offset == 128
     registers = partition.Registers.from_writes([(0x02, 0x01)])
     assert registers.thresh == 0x0200
-    registers = partition.Registers.from_writes([(0x00, 0xFF), (0x0F, 0)])
-    assert (registers.ctrl, registers.sector_ratio) == (0x3F, 15)
+    registers = partition.Registers.from_writes([(0x00, 0xFF), (0x08, 0xFF), (0x0F, 0)])
+    assert (registers.ctrl, registers.sector_ratio) == (0x03, 15)
+    registers = partition.Registers.from_writes([(0x08, 0x04)])
+    assert registers.sector_ratio == 5
 
 
 def test_agc_steps():
