@@ -35,9 +35,9 @@ module cse_channel #(
     // Register map
     // ------------------------------------------------------------------------
 
-    //                                GAIN_INIT  AGC_BAND  AGC_TARGET  SSS_OFF_HI  SSS_OFF_LO  THRESH_HI  THRESH_LO  CTRL
-    localparam [63:0] CONFIG_RESET = {8'h20,     8'h08,    8'h20,      8'h01,      8'h12,      8'h04,     8'h00,     8'h03};
-    localparam [63:0] CONFIG_MASK  = {8'h3F,     8'hFF,    8'hFF,      8'h01,      8'hFF,      8'hFF,     8'hFF,     8'h03};
+    //                                SECTOR_RATIO  GAIN_INIT  AGC_BAND  AGC_TARGET  SSS_OFF_HI  SSS_OFF_LO  THRESH_HI  THRESH_LO  CTRL
+    localparam [71:0] CONFIG_RESET = {8'h05,        8'h20,     8'h08,    8'h20,      8'h01,      8'h12,      8'h02,     8'h00,     8'h03};
+    localparam [71:0] CONFIG_MASK  = {8'h0F,        8'h3F,     8'hFF,    8'hFF,      8'h01,      8'hFF,      8'hFF,     8'hFF,     8'h03};
 
     //                               COUNT        OVERRUNS  CAND_DROPS  GAIN
     localparam [47:0] STATUS_MASK = {24'hFFFFFF,  8'hFF,    8'hFF,      8'h3F};
@@ -53,7 +53,7 @@ module cse_channel #(
     // ------------------------------------------------------------------------
 
     wire        core_rst_n;
-    wire [63:0] config_q;
+    wire [71:0] config_q;
     wire        config_load;
     wire [47:0] status;
 
@@ -65,7 +65,7 @@ module cse_channel #(
     );
 
     cse_ring_node #(
-        .CFG_COUNT   (8),
+        .CFG_COUNT   (9),
         .CFG_RESET   (CONFIG_RESET),
         .CFG_MASK    (CONFIG_MASK),
         .STATUS_MASK (STATUS_MASK)
@@ -92,6 +92,7 @@ module cse_channel #(
     wire [7:0]  agc_target    = config_q[47:40];
     wire [7:0]  agc_band      = config_q[55:48];
     wire [5:0]  gain_init     = config_q[61:56];
+    wire [3:0]  sector_ratio  = config_q[67:64];
 
     // ------------------------------------------------------------------------
     // Sample capture and gain
@@ -238,6 +239,7 @@ module cse_channel #(
         .clk               (clk),
         .rst_n             (core_rst_n),
         .search_enable     (search_enable),
+        .sector_ratio      (sector_ratio),
         .thresh            (thresh),
         .shift             (shift),
         .start             (start),

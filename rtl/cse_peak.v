@@ -8,6 +8,7 @@ module cse_peak #(
     input                 clk,
     input                 rst_n,
     input                 search_enable,
+    input  [3:0]          sector_ratio,
     input  [15:0]         thresh,
     input                 shift,
     input                 start,
@@ -48,7 +49,8 @@ module cse_peak #(
     // Magnitude per lane
     // ------------------------------------------------------------------------
 
-    wire [19*LANES-1:0] magnitude;
+    // max + min/2 of two parts below 2^17 in size stays below 2^18
+    wire [18*LANES-1:0] magnitude;
 
     genvar l;
     generate
@@ -64,20 +66,20 @@ module cse_peak #(
             // either is zero the parts are equal, so both choices are right.
             wire re_major = both_sum[18] == both_diff[18];
 
-            reg [17:0] major;
-            reg [16:0] minor;
+            wire [17:0] major = re_major ? abs_re : abs_im;
+            wire [16:0] minor = re_major ? abs_im[17:1] : abs_re[17:1];
+
+            reg [17:0] sum;
 
             always @(posedge clk or negedge rst_n) begin
                 if (!rst_n) begin
-                    major <= 18'd0;
-                    minor <= 17'd0;
+                    sum <= 18'd0;
                 end else if (result_strobe) begin
-                    major <= re_major ? abs_re : abs_im;
-                    minor <= re_major ? abs_im[17:1] : abs_re[17:1];
+                    sum <= major + {1'b0, minor};
                 end
             end
 
-            assign magnitude[19*l+18:19*l] = {1'b0, major} + {2'b00, minor};
+            assign magnitude[18*l+17:18*l] = sum;
         end
     endgenerate
 
@@ -85,7 +87,7 @@ module cse_peak #(
     // Magnitude store, one entry per hypothesis
     // ------------------------------------------------------------------------
 
-    wire [19*12-1:0] store;
+    wire [18*12-1:0] store;
 
     genvar h;
     generate
@@ -98,17 +100,17 @@ module cse_peak #(
 
             wire write = store_strobe & (store_slot == SLOT[0]) & (store_pass == PASS[1:0]);
 
-            reg [18:0] entry;
+            reg [17:0] entry;
 
             always @(posedge clk or negedge rst_n) begin
                 if (!rst_n) begin
-                    entry <= 19'd0;
+                    entry <= 18'd0;
                 end else if (write) begin
-                    entry <= magnitude[19*SOURCE+18:19*SOURCE];
+                    entry <= magnitude[18*SOURCE+17:18*SOURCE];
                 end
             end
 
-            assign store[19*h+18:19*h] = entry;
+            assign store[18*h+17:18*h] = entry;
         end
     endgenerate
 
@@ -128,15 +130,15 @@ module cse_peak #(
 
     wire [2:0]  detect_next;
     wire [5:0]  bin_next;
-    wire [56:0] best_next;
+    wire [53:0] best_next;
 
     genvar k;
     generate
         for (k = 0; k < 3; k = k + 1) begin : g_nid2
-            wire [18:0] m0 = store[19*(4*k+0)+18:19*(4*k+0)];
-            wire [18:0] m1 = store[19*(4*k+1)+18:19*(4*k+1)];
-            wire [18:0] m2 = store[19*(4*k+2)+18:19*(4*k+2)];
-            wire [18:0] m3 = store[19*(4*k+3)+18:19*(4*k+3)];
+            wire [17:0] m0 = store[18*(4*k+0)+17:18*(4*k+0)];
+            wire [17:0] m1 = store[18*(4*k+1)+17:18*(4*k+1)];
+            wire [17:0] m2 = store[18*(4*k+2)+17:18*(4*k+2)];
+            wire [17:0] m3 = store[18*(4*k+3)+17:18*(4*k+3)];
 
             // Pairwise order, the lower bin wins a tie
             wire above10 = m1 > m0;
@@ -151,18 +153,18 @@ module cse_peak #(
             wire win2 = above20 & above21 & ~above32;
             wire win3 = above30 & above31 & above32;
 
-            wire [18:0] root = {1'b0, threshold_root};
+            wire [17:0] root = threshold_root;
 
             assign detect_next[k]          = (m0 > root) | (m1 > root) | (m2 > root) | (m3 > root);
             assign bin_next[2*k+1:2*k]     = {win2 | win3, win1 | win3};
-            assign best_next[19*k+18:19*k] = ({19{win0}} & m0) | ({19{win1}} & m1) | ({19{win2}} & m2) | ({19{win3}} & m3);
+            assign best_next[18*k+17:18*k] = ({18{win0}} & m0) | ({18{win1}} & m1) | ({18{win2}} & m2) | ({18{win3}} & m3);
         end
     endgenerate
 
     reg        evaluated;
     reg [2:0]  detect;
     reg [5:0]  bin;
-    reg [56:0] best;
+    reg [53:0] best;
     reg [23:0] index;
 
     always @(posedge clk or negedge rst_n) begin
@@ -170,7 +172,7 @@ module cse_peak #(
             evaluated <= 1'b0;
             detect    <= 3'd0;
             bin       <= 6'd0;
-            best      <= 57'd0;
+            best      <= 54'd0;
             index     <= 24'd0;
         end else begin
             evaluated <= final_store;
@@ -191,8 +193,8 @@ module cse_peak #(
 
     generate
         for (k = 0; k < 3; k = k + 1) begin : g_field
-            wire [10:0] scaled  = best[19*k+18:19*k+8];
-            wire [7:0]  clipped = scaled[10:8] != 3'd0 ? 8'd255 : scaled[7:0];
+            wire [9:0]  scaled  = best[18*k+17:18*k+8];
+            wire [7:0]  clipped = scaled[9:8] != 2'd0 ? 8'd255 : scaled[7:0];
 
             assign fields[10*k+9:10*k] = detect[k] ? {bin[2*k+1:2*k], clipped} : 10'd0;
         end
@@ -224,6 +226,7 @@ module cse_peak #(
         .clk            (clk),
         .rst_n          (rst_n),
         .search_enable  (search_enable),
+        .sector_ratio   (sector_ratio),
         .evaluated      (evaluated),
         .detect         (detect),
         .bin            (bin),

@@ -30,7 +30,7 @@ module cse_sss_sched (
     output reg [1:0]   search_channel,
     output reg [1:0]   search_bin,
     output reg [4:0]   search_offset,
-    output reg [23:0]  search_peak,
+    output     [23:0]  search_peak,
     output reg [1:0]   search_nid2
 );
 
@@ -84,6 +84,7 @@ module cse_sss_sched (
 
     reg [1:0]  job_channel;
     reg [23:0] job_peak;
+    reg [14:0] job_offsets;
     reg [1:0]  job_bin;
     reg [2:0]  job_mask;
     reg        job_last;
@@ -133,6 +134,7 @@ module cse_sss_sched (
             last_channel    <= 2'd3;
             job_channel     <= 2'd0;
             job_peak        <= 24'd0;
+            job_offsets     <= 15'd0;
             job_bin         <= 2'd0;
             job_mask        <= 3'd0;
             job_last        <= 1'b0;
@@ -169,6 +171,7 @@ module cse_sss_sched (
                 remaining                  <= remaining & ~lead_set;
                 job_channel                <= current_channel;
                 job_peak                   <= current_peak;
+                job_offsets                <= current_offsets;
                 job_bin                    <= lead_bin;
                 job_mask                   <= lead_set;
                 job_last                   <= (remaining & ~lead_set) == 3'd0;
@@ -207,8 +210,16 @@ module cse_sss_sched (
     localparam [1:0] E_SSS    = 2'd2;
     localparam [1:0] E_SEARCH = 2'd3;
 
-    reg [1:0] engine;
-    reg [2:0] search_mask;
+    reg [1:0]  engine;
+    reg [2:0]  search_mask;
+    reg [23:0] search_base;
+    reg [14:0] search_offsets;
+
+    // Each search reports its own entry's sample, the peak plus the offset
+    // of the N_ID_2 that it searches
+    wire [4:0] entry_offset = search_offsets[5 * search_nid2 +: 5];
+
+    assign search_peak = search_base + {{19{entry_offset[4]}}, entry_offset};
 
     wire [1:0] next_nid2 = search_mask[0] ? 2'd0 : (search_mask[1] ? 2'd1 : 2'd2);
     wire [2:0] next_bit  = search_mask[0] ? 3'b001 : (search_mask[1] ? 3'b010 : 3'b100);
@@ -228,7 +239,8 @@ module cse_sss_sched (
             search_channel <= 2'd0;
             search_bin     <= 2'd0;
             search_offset  <= 5'd0;
-            search_peak    <= 24'd0;
+            search_base    <= 24'd0;
+            search_offsets <= 15'd0;
             search_nid2    <= 2'd0;
         end else begin
             fft_start <= 1'b0;
@@ -243,7 +255,8 @@ module cse_sss_sched (
                         search_channel <= job_channel;
                         search_bin     <= job_bin;
                         search_offset  <= fetch_offset;
-                        search_peak    <= job_peak;
+                        search_base    <= job_peak;
+                        search_offsets <= job_offsets;
                     end
                 end
                 E_PSS: begin
@@ -273,7 +286,8 @@ module cse_sss_sched (
                         search_channel <= job_channel;
                         search_bin     <= job_bin;
                         search_offset  <= fetch_offset;
-                        search_peak    <= job_peak;
+                        search_base    <= job_peak;
+                        search_offsets <= job_offsets;
                     end else if (fft_done & searches_left) begin
                         fft_start     <= 1'b1;
                         fft_operation <= OP_SEARCH;
