@@ -21,24 +21,53 @@ if {$west_column ne "NULL"} {
 }
 
 # A memory's read data leaves about 1 ns for the wire to its register. Where
-# the level's settings ask for it, the registers at the read pins keep the
-# places beside the pins that the first placement gave them, while
-# timing-driven placement moves the rest.
+# the level's settings ask for it, each register at a read pin goes into the
+# band of rows that its pin faces, under the pin and two rows deep beside the
+# memory's halo, and holds that place while timing-driven placement moves the
+# rest. Left to the first placement, some were drawn into the band of the
+# other bank pair, over 300 um from their pins.
+set block   [ord::get_db_block]
+set core    [$block getCoreArea]
+set row     [dbu $row_height]
+set site    [dbu $site_width]
 set memory_registers {}
-foreach inst [[ord::get_db_block] getInsts] {
+foreach inst [$block getInsts] {
   if {!$keep_memory_registers || [[$inst getMaster] getName] ne $sram_master} {
     continue
   }
+  set box      [$inst getBBox]
+  set pins_up  [expr {[$inst getOrient] eq "MX"}]
+  set reads    {}
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {![string match $sram_read_pins [[$iterm getMTerm] getName]] || $net eq "NULL"} {
       continue
     }
+    set pin [$iterm getBBox]
     foreach load [$net getITerms] {
       if {[[$load getMTerm] getName] eq "D" && [[[$load getInst] getMaster] isSequential]} {
-        lappend memory_registers [$load getInst]
+        lappend reads [list [expr {([$pin xMin] + [$pin xMax]) / 2}] [$load getInst]]
       }
     }
+  }
+
+  # Neighbouring pins lie 11.24 um apart and a register is 17.28 um wide, so
+  # the registers alternate between the two rows.
+  if {$pins_up} {
+    set first [expr {[$core yMin] + (([$box yMax] + [dbu $macro_halo] - [$core yMin] + $row - 1) / $row) * $row}]
+    set step  $row
+  } else {
+    set first [expr {[$core yMin] + (([$box yMin] - [dbu $macro_halo] - [$core yMin]) / $row - 1) * $row}]
+    set step  [expr {-$row}]
+  }
+  set index 0
+  foreach read [lsort -integer -index 0 $reads] {
+    lassign $read x register
+    set width [[$register getMaster] getWidth]
+    set left  [expr {[$core xMin] + (($x - $width / 2 - [$core xMin]) / $site) * $site}]
+    $register setLocation $left [expr {$first + ($index % 2) * $step}]
+    lappend memory_registers $register
+    incr index
   }
 }
 foreach register $memory_registers {
@@ -48,7 +77,7 @@ global_placement -timing_driven -skip_initial_place -density $place_density
 foreach register $memory_registers {
   $register setPlacementStatus PLACED
 }
-puts "place: [llength $memory_registers] memory read registers kept at their pins"
+puts "place: [llength $memory_registers] memory read registers placed at their pins"
 
 # Design rules, then setup
 estimate_parasitics -placement
