@@ -8,7 +8,7 @@ BUILD       := build
 KIT         := $(BUILD)/kit
 SIGNOFF_OUT ?= $(BUILD)/signoff
 
-.PHONY: all kit check-kit check check-levels check-flow flow-results signoff signoff-levels drc-extra clean \
+.PHONY: all kit check-kit check check-levels check-flow check-model flow-results signoff signoff-levels drc-extra clean \
         $(addprefix synth-,$(LEVELS)) $(addprefix early-,$(LEVELS)) \
         $(addprefix function-,$(LEVELS)) $(addprefix signoff-,$(LEVELS)) \
         $(addprefix drc-extra-,$(LEVELS))
@@ -130,8 +130,13 @@ drc-extra:
 # The benches, coverage and mutants of both levels run beside the flow, since
 # the top's mutants take most of the time. Their threads (two and five)
 # and the flow's eight fill the machine's fifteen cores.
-check-levels: check-kit
+check-levels: check-kit check-model
 	$(MAKE) -j 3 $(addprefix function-,$(LEVELS)) check-flow
+
+# The reference model's unit tests, which also find bench cases that the
+# model no longer writes
+check-model:
+	python3 model/test_model.py
 
 check-flow:
 	$(MAKE) $(addprefix synth-,$(LEVELS))

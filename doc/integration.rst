@@ -258,7 +258,23 @@ master writes the configuration again and commits it.
 
 THRESH is kept within the range given in the Ocalyn-CSE Design
 Specification, Section 2.3, because lower values can detect a strong cell a
-second time on its cyclic prefix.
+second time on its cyclic prefix. SECTOR_RATIO is kept at its reset value of
+5, for the reasons given in the same section.
+
+Release 1.3 changes the partition's registers as listed below. Software
+written for release 1.2.2 runs unchanged, and gets the new resets unless it
+writes THRESH itself.
+
+==============  ==========================================================
+Register        Change in release 1.3
+==============  ==========================================================
+THRESH          reset 0x0200, the usage floor, in place of 0x0400, at which
+                a site of three equal sectors through two paths was never
+                detected
+SECTOR_RATIO    new at address 0x08, bits [3:0], reset 5, copied by
+                COMMIT with registers 0x00 to 0x07; 0 turns the sector test
+                off and gives the detection of release 1.2.2
+==============  ==========================================================
 
 8 Report Stream
 ===============
@@ -288,7 +304,14 @@ reports as follows.
   dropped, the drop bit of the next SSS beat is set and SSS_DROPS counts it.
 
 Beat formats and the counters are given in the Ocalyn-CSE Interface
-Specification, Sections 6 and 7.3.
+Specification, Sections 6 and 7.3. From release 1.3 the sample index of an
+SSS beat is that of its own N_ID_2 entry, the candidate's peak plus the
+entry's offset, so two entries of one candidate 6 and 9 samples late are
+logged at their own samples. Entries that the sector test adds to a
+candidate appear only in SSS beats, at the peak's sample, and a PSS beat
+lists only the N_ID_2 that passed THRESH at its sample. A weak sector's
+SSS beat can carry a wrong PCI where a second site shares its candidate
+window (Ocalyn-CSE Design Specification, Section 2.3).
 
 9 Fill and Density
 ==================
