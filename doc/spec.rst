@@ -226,7 +226,9 @@ recovered within the partition's own peak unit. Each lane's magnitude
 max + floor(min / 2) of two parts below 2^17 stays below 2^18, so it is
 held in 18 bits rather than 19, and it is registered as one sum rather than
 as its two parts (35 bits), which the next cycle added. That removes 120
-flip-flops, and the utilization at the floorplan stays at 61.7%.
+flip-flops. After synthesis the partition holds 741,299 um2 of cells and
+macros, against 738,677 um2 in release 1.2.2, and its utilization at the
+floorplan stage is 61.77%, within the 62.0% of the frozen outline.
 
 The magnitude approximation is up to 11.8% above the true magnitude. Midway
 between two bin centres the true magnitudes of the two bins differ by less
