@@ -104,3 +104,7 @@ place_hold_first,cse_channel,final,0.340,0.000,0.050,25,0,772207,46709,hold repa
 place_hold_first,ocalyn_cse,final,0.099,0.000,0.078,915,0,704972,40732,sign-off setup +0.101 hold +0.089; every stage within its margin; delay 494 of 500
 place_hold_first_rtl_1_0,cse_channel,final,0.284,0.000,0.058,30,0,778140,47247,release 1.0 RTL with hold repair ahead of setup repair at placement (not kept); sign-off setup +0.330 hold +0.053; every stage within its margin; delay 500 of 500
 place_hold_first_rtl_1_0,ocalyn_cse,final,0.063,0.000,0.083,947,0,699235,40396,sign-off setup +0.065 hold +0.083; placement excess 0.904 over 0.83 on u_fft.u_estimate; clock tree 0.554 within 0.62; delay 499 of 500
+read_regs_first,ocalyn_cse,final,-0.026,-0.032,0.101,,0,715062,41749,first layout of the 1.3 RTL with the sector test in CTRL; worst paths tone memory reads through two buf_16 from registers in the other bank pair's band
+read_regs_placed,ocalyn_cse,final,0.030,0.000,0.090,,0,,,same RTL with the read registers placed at their pins; worst path rpt_tready to the report register
+layout_1_3,cse_channel,final,0.348,0.000,0.069,,0,770264,47040,RTL of 8e0f707 with the read-register placement; sign-off timing setup +0.397 hold +0.067; every stage within its margin (0.351 0.177 0.013 0.004); delay 500 of 500; capacitance 56.8%; floorplan utilization 61.77%
+layout_1_3,ocalyn_cse,final,0.252,0.000,0.068,1210,0,723211,42288,sign-off timing setup +0.217 hold +0.064; every stage within its margin (0.669 0.256 0.039 0.065); delay 500 of 500; capacitance 52.1%
