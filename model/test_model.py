@@ -383,6 +383,27 @@ def test_late_entries_gapped_fetch():
     assert len(jobs) == 1 and jobs[0][1] % 2 == 1
 
 
+def case_lines(case, channel):
+    """(candidate, N_ID_2, SSS line) of a case channel, in the order of its files."""
+    candidates = [decoded_candidate(word) for word in read_case_words(case, f"ch{channel}_cand.hex")]
+    lines = iter(read_case_words(case, f"ch{channel}_sss.hex"))
+    return [(candidate, nid2, next(lines)) for candidate in candidates for nid2 in candidate.nid2_list()]
+
+
+def test_late_entries_own_samples():
+    # Each SSS line holds its entry's own sample, p plus the entry's offset,
+    # which is the planted cell's own peak, entries 6 and 9 late included
+    for c, plan in enumerate(gen_cases.late_entries().channels):
+        found = set()
+        for candidate, nid2, line in case_lines("late_entries", c):
+            assert line >> 12 == (candidate.peak + candidate.offsets[nid2]) & 0xFFFFFF, (c, hex(line))
+            assert (line >> 2 & 0x3FF) % 3 == nid2
+            found.add((line >> 2 & 0x3FF, line >> 12))
+        assert found == {(cell.pci, cell.peak) for cell in plan.cells}, c
+    samples = [line >> 12 for _, _, line in case_lines("late_entries", 0)]
+    assert {176, 179} <= set(samples)
+
+
 # SSS search
 
 def test_sss_search_at_each_bin():

@@ -21,9 +21,10 @@ module cse_channel_tb;
     localparam logic [7:0] ADDRESS_OVERRUNS   = 8'h14;
     localparam logic [7:0] ADDRESS_COUNT_LO   = 8'h15;
 
-    localparam logic [7:0] RESET_VALUE [8] = '{8'h03, 8'h00, 8'h04, 8'h12, 8'h01, 8'h20, 8'h08, 8'h20};
-    localparam logic [7:0] WIDTH_MASK  [8] = '{8'h03, 8'hFF, 8'hFF, 8'hFF, 8'h01, 8'hFF, 8'hFF, 8'h3F};
-    localparam logic [7:0] UNLISTED    [7] = '{8'h08, 8'h0E, 8'h18, 8'h1F, 8'h40, 8'h80, 8'hFF};
+    localparam int         REGISTERS   = 9;
+    localparam logic [7:0] RESET_VALUE [REGISTERS] = '{8'h03, 8'h00, 8'h02, 8'h12, 8'h01, 8'h20, 8'h08, 8'h20, 8'h05};
+    localparam logic [7:0] WIDTH_MASK  [REGISTERS] = '{8'h03, 8'hFF, 8'hFF, 8'hFF, 8'h01, 8'hFF, 8'hFF, 8'h3F, 8'h0F};
+    localparam logic [7:0] UNLISTED    [7] = '{8'h09, 8'h0E, 8'h18, 8'h1F, 8'h40, 8'h80, 8'hFF};
 
     // ========================================================================
     // Clocks, resets and bench state
@@ -38,8 +39,8 @@ module cse_channel_tb;
     int unsigned errors     = 0;
     string       test_name  = "basic";
     int          seed       = 1;
-    logic [7:0]  ring_model [8] = RESET_VALUE;
-    logic [7:0]  core_model [8] = RESET_VALUE;
+    logic [7:0]  ring_model [REGISTERS] = RESET_VALUE;
+    logic [7:0]  core_model [REGISTERS] = RESET_VALUE;
 
     bit          clk_paused = 1'b0;
 
@@ -559,7 +560,7 @@ module cse_channel_tb;
 
     task automatic configure(input logic [7:0] address, input logic [7:0] data);
         u_ring.write(0, address, data);
-        if (address < 8)
+        if (address < REGISTERS)
             ring_model[address] = data & WIDTH_MASK[address];
     endtask
 
@@ -576,7 +577,7 @@ module cse_channel_tb;
     endtask
 
     task automatic check_registers(input string what);
-        for (int a = 0; a < 8; a++)
+        for (int a = 0; a < REGISTERS; a++)
             read_expect(8'(a), ring_model[a], what);
     endtask
 
@@ -798,10 +799,10 @@ module cse_channel_tb;
             read_expect(8'(a), 8'h00, "status before any snapshot");
 
         // Widths
-        for (int a = 0; a < 8; a++)
+        for (int a = 0; a < REGISTERS; a++)
             configure(8'(a), 8'hFF);
         check_registers("after writing all ones");
-        for (int a = 0; a < 8; a++)
+        for (int a = 0; a < REGISTERS; a++)
             configure(8'(a), RESET_VALUE[a]);
         check_registers("after restoring");
 
@@ -1475,7 +1476,7 @@ module cse_channel_tb;
             gain_mode = EXPECT_NONE;
             latency_judged = 1'b0;
             release_enable = $urandom_range(0, 1);
-            for (int a = 0; a < 8; a++)
+            for (int a = 0; a < REGISTERS; a++)
                 if ($urandom_range(0, 1))
                     configure(8'(a), 8'($urandom));
             configure(8'h01, 8'h00);

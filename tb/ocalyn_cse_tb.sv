@@ -28,8 +28,9 @@ module ocalyn_cse_tb;
     localparam logic [7:0] ADDRESS_STATUS = 8'h10;
     localparam logic [7:0] ADDRESS_SNAP   = 8'h11;
 
-    localparam logic [7:0] CHANNEL_RESET [8] = '{8'h03, 8'h00, 8'h04, 8'h12, 8'h01, 8'h20, 8'h08, 8'h20};
-    localparam logic [7:0] CHANNEL_MASK  [8] = '{8'h03, 8'hFF, 8'hFF, 8'hFF, 8'h01, 8'hFF, 8'hFF, 8'h3F};
+    localparam int         REGISTERS     = 9;
+    localparam logic [7:0] CHANNEL_RESET [REGISTERS] = '{8'h03, 8'h00, 8'h02, 8'h12, 8'h01, 8'h20, 8'h08, 8'h20, 8'h05};
+    localparam logic [7:0] CHANNEL_MASK  [REGISTERS] = '{8'h03, 8'hFF, 8'hFF, 8'hFF, 8'h01, 8'hFF, 8'hFF, 8'h3F, 8'h0F};
 
     // ========================================================================
     // Clocks, resets and bench state
@@ -44,8 +45,8 @@ module ocalyn_cse_tb;
     int unsigned errors     = 0;
     string       test_name  = "basic";
     int          seed       = 1;
-    logic [7:0]  ring_model [5][8];
-    logic [7:0]  core_model [5][8];
+    logic [7:0]  ring_model [5][REGISTERS];
+    logic [7:0]  core_model [5][REGISTERS];
 
     bit          clk_paused = 1'b0;
     longint      clk_rises  = 0;
@@ -252,6 +253,7 @@ module ocalyn_cse_tb;
     int          sss_pointer  [4] = '{default: 0};
     int          sss_beats    [4] = '{default: 0};
     bit          sss_seen     [4][int];
+    int          line_cand    [4][512];
     int          sss_dropped  = 0;
     int          drop_flags   = 0;
     int          late_beats   = 0;
@@ -445,14 +447,25 @@ module ocalyn_cse_tb;
                            beat[21:0], expected, slack));
     endtask
 
+    // Expected line equal to a beat, from the channel's pointer on
+    function automatic int line_of(input int channel, input logic [35:0] got);
+        for (int k = sss_pointer[channel]; k < u_case.sss_count[channel]; k++)
+            if (u_case.sss[channel][k] === got)
+                return k;
+        return -1;
+    endfunction
+
     task automatic sss_beat(input int channel, input logic [63:0] beat);
         logic [35:0] got;
         int          found;
         int          peak;
         longint      ready;
 
-        got  = {beat[55:32], beat[31:22], beat[57:56]};
-        peak = beat[55:32];
+        // Bits [55:32] hold the entry's own sample, so the candidate's peak
+        // comes from the case line that the beat matches
+        got   = {beat[55:32], beat[31:22], beat[57:56]};
+        found = line_of(channel, got);
+        peak  = found >= 0 ? int'(u_case.cand[channel][line_cand[channel][found]][32:9]) : int'(beat[55:32]);
         sss_beats[channel]++;
         if (beat[58] !== 1'b0)
             fail($sformatf("SSS beat %h has bit 58 set", beat));
@@ -493,13 +506,9 @@ module ocalyn_cse_tb;
             EXPECT_NONE:
                 fail($sformatf("unexpected SSS beat %h on channel %0d", beat, channel));
             EXPECT_CASE: begin
-                found = -1;
-                for (int k = sss_pointer[channel]; k < u_case.sss_count[channel] && found < 0; k++)
-                    if (u_case.sss[channel][k] === got)
-                        found = k;
                 if (found < 0 || (found != sss_pointer[channel] && !losses_allowed)) begin
-                    fail($sformatf("SSS beat %h on channel %0d (peak %0d, PCI %0d, bin %0d), expected %h", beat,
-                                   channel, peak, beat[31:22], beat[57:56],
+                    fail($sformatf("SSS beat %h on channel %0d (sample %0d, PCI %0d, bin %0d), expected %h", beat,
+                                   channel, beat[55:32], beat[31:22], beat[57:56],
                                    sss_pointer[channel] < u_case.sss_count[channel] ? u_case.sss[channel][sss_pointer[channel]] : 'x));
                     if (found < 0)
                         return;
@@ -636,7 +645,7 @@ module ocalyn_cse_tb;
 
     task automatic registers_reset();
         for (int n = 0; n < 5; n++)
-            for (int a = 0; a < 8; a++) begin
+            for (int a = 0; a < REGISTERS; a++) begin
                 ring_model[n][a] = reset_value(n, a);
                 core_model[n][a] = reset_value(n, a);
             end
@@ -646,7 +655,7 @@ module ocalyn_cse_tb;
 
     task automatic configure(input int node, input logic [7:0] address, input logic [7:0] data);
         u_ring.write(node, address, data);
-        if (address < 8)
+        if (address < REGISTERS)
             ring_model[node][address] = data & width_mask(node, address);
     endtask
 
@@ -668,7 +677,7 @@ module ocalyn_cse_tb;
     endtask
 
     task automatic check_registers(input int node, input string what);
-        for (int a = 0; a < (node == 0 ? 1 : 8); a++)
+        for (int a = 0; a < (node == 0 ? 1 : REGISTERS); a++)
             read_expect(node, 8'(a), ring_model[node][a], what);
     endtask
 
@@ -871,22 +880,43 @@ module ocalyn_cse_tb;
         return nid2;
     endfunction
 
+    // The case gives one SSS line for each N_ID_2 of each candidate, in
+    // candidate order and by N_ID_2, and each line holds its entry's own
+    // sample, the peak plus the entry's offset.
+    task automatic map_lines(input int channel);
+        int                line;
+        int                peak;
+        logic signed [4:0] offset;
+        line = 0;
+        for (int j = 0; j < u_case.cand_count[channel] && u_case.sss_count[channel] > 0; j++)
+            for (int nid2 = 0; nid2 < 3; nid2++) begin
+                if (u_case.cand[channel][j][6 + nid2] !== 1'b1)
+                    continue;
+                peak   = u_case.cand[channel][j][32:9];
+                offset = u_case.cand[channel][j][33 + 5 * nid2 +: 5];
+                if (line >= u_case.sss_count[channel]) begin
+                    fail($sformatf("case %s channel %0d: no SSS line for N_ID_2 %0d of the candidate at %0d",
+                                   u_case.loaded, channel, nid2, peak));
+                    return;
+                end
+                if (int'(u_case.sss[channel][line][11:2]) % 3 != nid2
+                    || u_case.sss[channel][line][35:12] !== 24'(peak + int'(offset)))
+                    fail($sformatf("case %s channel %0d: SSS line %0d (%h) is not N_ID_2 %0d at sample %0d of the candidate at %0d",
+                                   u_case.loaded, channel, line, u_case.sss[channel][line], nid2, peak + int'(offset), peak));
+                line_cand[channel][line] = j;
+                line++;
+            end
+        if (u_case.sss_count[channel] > 0 && line != u_case.sss_count[channel])
+            fail($sformatf("case %s channel %0d: %0d SSS lines for %0d entries of candidates", u_case.loaded, channel,
+                           u_case.sss_count[channel], line));
+    endtask
+
     // The case lists a candidate's results by N_ID_2. The top sends them by
-    // job, in the order of the jobs' leads, and by N_ID_2 within one job. A
-    // line without its candidate in the case is grouped by bin alone.
-    function automatic int job_key(input int channel, input int first, input int last, input int k);
+    // job, in the order of the jobs' leads, and by N_ID_2 within one job.
+    function automatic int job_key(input int channel, input int k);
         int nid2;
-        int lead;
         nid2 = int'(u_case.sss[channel][k][11:2]) % 3;
-        for (int j = 0; j < u_case.cand_count[channel]; j++)
-            if (u_case.cand[channel][j][32:9] == u_case.sss[channel][k][35:12])
-                return 4 * job_lead(u_case.cand[channel][j], nid2) + nid2;
-        lead = 3;
-        for (int j = first; j <= last; j++)
-            if (u_case.sss[channel][j][1:0] == u_case.sss[channel][k][1:0]
-                && int'(u_case.sss[channel][j][11:2]) % 3 < lead)
-                lead = int'(u_case.sss[channel][j][11:2]) % 3;
-        return 4 * lead + nid2;
+        return 4 * job_lead(u_case.cand[channel][line_cand[channel][k]], nid2) + nid2;
     endfunction
 
     task automatic load_case(input string name);
@@ -896,13 +926,14 @@ module ocalyn_cse_tb;
         logic [21:0] metric;
         u_case.load(name);
         for (int c = 0; c < 4; c++) begin
+            map_lines(c);
             first = 0;
             while (first < u_case.sss_count[c]) begin
                 last = first;
-                while (last + 1 < u_case.sss_count[c] && u_case.sss[c][last + 1][35:12] == u_case.sss[c][first][35:12])
+                while (last + 1 < u_case.sss_count[c] && line_cand[c][last + 1] == line_cand[c][first])
                     last++;
                 for (int k = first + 1; k <= last; k++)
-                    for (int j = k; j > first && job_key(c, first, last, j - 1) > job_key(c, first, last, j); j--) begin
+                    for (int j = k; j > first && job_key(c, j - 1) > job_key(c, j); j--) begin
                         line = u_case.sss[c][j];
                         u_case.sss[c][j] = u_case.sss[c][j - 1];
                         u_case.sss[c][j - 1] = line;
@@ -1075,7 +1106,7 @@ module ocalyn_cse_tb;
                     sectors++;
                     found = -1;
                     for (int j = 0; j < u_case.sss_count[c]; j++)
-                        if (int'(u_case.sss[c][j][35:12]) == peak && int'(u_case.sss[c][j][11:2]) % 3 == nid2)
+                        if (line_cand[c][j] == k && int'(u_case.sss[c][j][11:2]) % 3 == nid2)
                             found = j;
                     if (found < 0)
                         fail($sformatf("%s: the case gives no result for N_ID_2 %0d of the candidate at %0d on channel %0d",
@@ -1110,7 +1141,7 @@ module ocalyn_cse_tb;
                         continue;
                     found = -1;
                     for (int j = 0; j < u_case.sss_count[c]; j++)
-                        if (int'(u_case.sss[c][j][35:12]) == peak && int'(u_case.sss[c][j][11:2]) % 3 == nid2)
+                        if (line_cand[c][j] == k && int'(u_case.sss[c][j][11:2]) % 3 == nid2)
                             found = j;
                     if (found < 0) begin
                         fail($sformatf("%s: the case gives no result for N_ID_2 %0d of the candidate at %0d on channel %0d",
@@ -1118,13 +1149,14 @@ module ocalyn_cse_tb;
                         continue;
                     end
                     if (!sss_seen[c].exists(found)) begin
-                        fail($sformatf("%s: PCI %0d at offset %0d from the candidate at %0d on channel %0d never reported",
-                                       what, u_case.sss[c][found][11:2], offset, peak, c));
+                        fail($sformatf("%s: PCI %0d at sample %0d, offset %0d from the candidate at %0d on channel %0d, never reported",
+                                       what, u_case.sss[c][found][11:2], u_case.sss[c][found][35:12], offset, peak, c));
                         continue;
                     end
                     entries++;
-                    $display("%s channel %0d: PCI %0d at offset %0d, bin %0d, from the candidate at %0d", what, c,
-                             u_case.sss[c][found][11:2], offset, u_case.sss[c][found][1:0], peak);
+                    $display("%s channel %0d: PCI %0d at sample %0d, offset %0d and bin %0d from the candidate at %0d",
+                             what, c, u_case.sss[c][found][11:2], u_case.sss[c][found][35:12], offset,
+                             u_case.sss[c][found][1:0], peak);
                 end
             end
         if (entries < least)
@@ -1301,7 +1333,7 @@ module ocalyn_cse_tb;
         #100.0;
         ring_rst_n = 1'b1;
         for (int n = 1; n < 5; n++)
-            ring_model[n] = '{8'h03, 8'h00, 8'h04, 8'h12, 8'h01, 8'h20, 8'h08, 8'h20};
+            ring_model[n] = CHANNEL_RESET;
         ring_model[0][0] = 8'h1F;
         settle_ring(4);
         pss_from[0] = taken[0] + 2;
