@@ -50,6 +50,9 @@ class ChannelPlan:
     levels: list = None
     blocked: list = field(default_factory=list)
     entries: list = field(default_factory=list)
+    sector_test: bool = False
+    ratio_off: bool = False
+    own_phase: bool = False
 
 
 @dataclass
@@ -422,8 +425,34 @@ def late_entries():
     return case
 
 
+def site_reset():
+    # Sites of sectors at 0, -3 and -6 dB at the reset THRESH and
+    # SECTOR_RATIO: channel 0 on one path, channels 1 and 2 on two paths, and
+    # channel 3 on one path with the sector test off (SECTOR_RATIO 0). The
+    # draws are not tuned, so a sector may be found by the threshold or by
+    # the sector test, and channel 3's weaker sectors only where the
+    # threshold finds them. Their SSS margins are judged at the design's own
+    # phase, which the expected results follow, since an untuned draw may
+    # leave a weaker sector less at the worst phase (0.93 for PCI 28).
+    ratio_off = commit([(0x08, 0x00)])
+    plans = [
+        (FLAT, [(40, 200, 5e3, (0, 1, 2)), (113, 740, -15e3, (2, 0, 1))], []),
+        (TWO_PATHS, [(205, 200, -5e3, (0, 1, 2)), (287, 740, 15e3, (1, 2, 0))], []),
+        (TWO_PATHS, [(318, 200, 15e3, (2, 1, 0)), (9, 740, -5e3, (0, 2, 1))], []),
+        (FLAT, [(171, 200, -15e3, (1, 0, 2)), (260, 740, 5e3, (2, 1, 0))], ratio_off),
+    ]
+    channels = []
+    for paths, sites, writes in plans:
+        cells = []
+        for nid1, peak, frequency, order in sites:
+            cells += sectors(nid1, peak, frequency, (18.0, 15.0, 12.0), paths, order)
+        channels.append(ChannelPlan(cells, noise_rms=3.0, writes=writes, margin_min=SITE_MARGIN_MIN,
+                                    sector_test=not writes, ratio_off=bool(writes), own_phase=True))
+    return CasePlan("site_reset", 15, 1280, channels)
+
+
 CASES = [basic, cosited, offset380, burst, workload, noise, windows, clamp, dense, agc, queue, site_flat,
-         site_paths, late_entries]
+         site_paths, late_entries, site_reset]
 
 
 # Generation
@@ -505,6 +534,15 @@ def expected_metric(pss, sss, candidate, result):
     return top.design_metric(pss, sss, result.bin_index, nid2, nid1, top.job_offset(candidate, nid2))
 
 
+def own_phase_margin(pss, sss, candidate, result):
+    """The winner's metric over the runner-up's at the design's own phase."""
+    nid1, nid2 = divmod(result.pci, 3)
+    tones = top.design_tones(pss, sss, result.bin_index, top.job_offset(candidate, nid2))
+    _, accumulator = top.search(*tones, nid2)
+    metric = np.abs(accumulator.real) + np.abs(accumulator.imag)
+    return float(metric[nid1] / np.max(np.delete(metric, nid1)))
+
+
 def simulate_channel(case, c, plan, search=True):
     rng = np.random.default_rng([case.seed, c])
     real, imag = channel_samples(plan, case.length, rng, [case.seed, c, 1])
@@ -518,6 +556,9 @@ def simulate_channel(case, c, plan, search=True):
             found = sorted(top.candidate_results(candidate, pss_window, sss_window), key=lambda s: s.pci % 3)
             sss += found
             metrics += [expected_metric(pss_window, sss_window, candidate, s) for s in found]
+            if plan.own_phase:
+                for s in found:
+                    s.margin = own_phase_margin(pss_window, sss_window, candidate, s)
     return dict(real=real, imag=imag, registers=registers, result=result, sss=sss, metrics=metrics)
 
 
@@ -585,7 +626,12 @@ def check(case, outcome):
         for cell in cells:
             report = report_at.get(cell.peak)
             if report is None or not report.mask >> cell.nid2 & 1:
-                problems.append(f"channel {c}: PCI {cell.pci} at {cell.peak} not reported")
+                if plan.sector_test and sector_entry(result, cell):
+                    pass
+                elif plan.ratio_off and not anywhere(result, o["sss"], cell):
+                    continue
+                else:
+                    problems.append(f"channel {c}: PCI {cell.pci} at {cell.peak} not reported")
             if cell.peak in plan.dropped_peaks:
                 if not any(d.peak == cell.peak for d in result.dropped):
                     problems.append(f"channel {c}: candidate {cell.peak} not dropped")
@@ -601,6 +647,10 @@ def check(case, outcome):
                 problems.append(f"channel {c}: SSS result PCI {s.pci} at {s.peak} is no planted cell")
             if s.margin < plan.margin_min:
                 problems.append(f"channel {c}: SSS margin {s.margin:.2f} for PCI {s.pci}")
+        if plan.sector_test and not added_entries(result):
+            problems.append(f"channel {c}: no candidate holds an entry of the sector test")
+        if plan.ratio_off and not ratio_matters(o):
+            problems.append(f"channel {c}: the sector test at its reset ratio would add no entry")
         for peak, offsets in plan.entries:
             candidate = next((k for k in result.candidates if k.peak == peak), None)
             if candidate is None or candidate.offsets != offsets:
@@ -613,6 +663,41 @@ def check(case, outcome):
             if any(abs(formed - copied) < NEAR_TIE for copied in copies):
                 problems.append(f"channel {c}: candidate formed at {formed} next to a copy")
     return problems, timing, fast_timing
+
+
+def sector_entry(result, cell):
+    """The cell's N_ID_2 joins the candidate at its peak with offset 0."""
+    return any(k.peak == cell.peak and k.mask >> cell.nid2 & 1 and k.offsets[cell.nid2] == 0
+               for k in result.candidates)
+
+
+def anywhere(result, sss, cell):
+    """The cell's N_ID_2 near its peak in a report or candidate, or its PCI in a result."""
+    near = range(cell.peak - partition.CANDIDATE_WINDOW, cell.peak + partition.CANDIDATE_WINDOW)
+    return (any(r.index in near and r.mask >> cell.nid2 & 1 for r in result.reports)
+            or any(k.peak in near and k.mask >> cell.nid2 & 1 for k in result.candidates)
+            or any(s.pci == cell.pci for s in sss))
+
+
+def added_entries(result):
+    """Candidates holding an N_ID_2 that no report of their window lists."""
+    added = []
+    for k in result.candidates:
+        window = [r for r in result.reports if k.formed - partition.CANDIDATE_WINDOW < r.index <= k.formed]
+        listed = 0
+        for r in window:
+            listed |= r.mask
+        if k.mask & ~listed:
+            added.append(k)
+    return added
+
+
+def ratio_matters(o):
+    """The reset SECTOR_RATIO would give other candidates on these samples."""
+    registers = partition.Registers(**vars(o["registers"]))
+    registers.sector_ratio = partition.REGISTER_RESET[0x08]
+    other = partition.run(o["real"], o["imag"], registers)
+    return [k.encode() for k in other.candidates] != [k.encode() for k in o["result"].candidates]
 
 
 def header(case, title):

@@ -404,6 +404,37 @@ def test_late_entries_own_samples():
     assert {176, 179} <= set(samples)
 
 
+def test_site_reset_case():
+    # At the reset THRESH and SECTOR_RATIO every sector of each site has its
+    # PCI, and on one path and on two some candidate holds an N_ID_2 that no
+    # PSS report of its window listed
+    plans = gen_cases.site_reset().channels
+    for c in range(3):
+        reports = [partition.PssReport(word >> 33 & 0xFFFFFF, word >> 30 & 7, (0, 0, 0), (0, 0, 0))
+                   for word in read_case_words("site_reset", f"ch{c}_pss.hex")]
+        added = 0
+        for candidate, nid2, line in case_lines("site_reset", c):
+            listed = [r for r in reports if abs(r.index - candidate.peak) < partition.CANDIDATE_WINDOW
+                      and r.mask >> nid2 & 1]
+            added += not listed
+            assert line >> 12 == candidate.peak
+        assert added >= 2, c
+        lines = [line for _, _, line in case_lines("site_reset", c)]
+        assert sorted(line >> 2 & 0x3FF for line in lines) == sorted(cell.pci for cell in plans[c].cells)
+    assert plans[0].cells[0].paths == gen_cases.FLAT and plans[1].cells[0].paths == gen_cases.TWO_PATHS
+
+    # Channel 3 turns the test off, and the reset ratio would add entries
+    # to its candidates on the same samples
+    assert partition.Registers.from_writes(plans[3].writes).sector_ratio == 0
+    words = read_case_words("site_reset", "ch3_samples.hex")
+    real = [(word & 0xFF) - (256 if word & 0x80 else 0) for word in words]
+    imag = [(word >> 8) - (256 if word & 0x8000 else 0) for word in words]
+    stored = read_case_words("site_reset", "ch3_cand.hex")
+    assert [k.encode() for k in partition.run(real, imag, partition.Registers.from_writes(plans[3].writes)).candidates] == stored
+    masks = [k.mask for k in partition.run(real, imag, partition.Registers()).candidates]
+    assert masks != [word >> 6 & 7 for word in stored] and all(mask == 0b111 for mask in masks)
+
+
 # SSS search
 
 def test_sss_search_at_each_bin():

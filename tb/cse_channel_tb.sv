@@ -1585,6 +1585,20 @@ module cse_channel_tb;
             "cosited": begin
                 u_case.load("cosited");
                 run_case_channel(0, 32, 0);
+
+                // Sites at the reset THRESH and SECTOR_RATIO, whose candidates
+                // hold entries that no PSS report listed, and channel 3 with
+                // the sector test off. CTRL is written whole first, as older
+                // software does, which must leave SECTOR_RATIO as it was.
+                u_case.load("site_reset");
+                for (int c = 0; c < 4; c++) begin
+                    restart();
+                    configure(8'h00, 8'h03);
+                    commit_registers();
+                    replay_case(c, 32, 0);
+                end
+
+                u_case.load("cosited");
                 test_snapshot_traffic(20);
                 test_mode_resets();
             end

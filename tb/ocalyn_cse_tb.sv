@@ -1652,6 +1652,9 @@ module ocalyn_cse_tb;
                 load_case("site_paths");
                 run_case("site_paths", 1'b1);
                 check_sites("site_paths", 3);
+                load_case("site_reset");
+                run_case("site_reset", 1'b1);
+                check_sites("site_reset", 6);
             end
             "site_flat": begin
                 load_case("site_flat");
@@ -1662,6 +1665,11 @@ module ocalyn_cse_tb;
                 load_case("site_paths");
                 run_case("site_paths", 1'b1);
                 check_sites("site_paths", 3);
+            end
+            "site_reset": begin
+                load_case("site_reset");
+                run_case("site_reset", 1'b1);
+                check_sites("site_reset", 6);
             end
             "offset": begin
                 load_case("offset380");
