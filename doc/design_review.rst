@@ -146,11 +146,11 @@ W1   medium    The equalizer Z(k) = Y_sss(k)             Fixed. The estimate of 
                                                          to 2.43, 2.32 and 2.10. An N_ID_2 whose
                                                          own peak lies 5 or more samples after
                                                          its candidate's is now lost.
-W2   low       With THRESH at 0x0100 a cell 12 dB above  Usage rule. THRESH is kept at 0x0200 or   reference model. The bench
-               the noise is also detected 128 samples    above, where no such detection appears    cases use 0x0200 to 0x0400,
-               before its peak, where the cyclic prefix  (Ocalyn-CSE Design Specification,         but for the site cases (W5).
-               of the PSS symbol matches the last taps   Section 2.3). The reset value is 0x0400.
-               of the replica.
+W2   low       With THRESH at 0x0100 a cell 12 dB above  Usage rule. THRESH is kept at 0x0200 or   model run false_reports (no
+               the noise is also detected 128 samples    above, where no such detection appears    report 128 samples early at
+               before its peak, where the cyclic prefix  (Ocalyn-CSE Design Specification,         0x0200). The bench cases use
+               of the PSS symbol matches the last taps   Section 2.3). The reset value is 0x0200   0x0200 to 0x0400, but for the
+               of the replica.                           from release 1.3, 0x0400 before.          site cases at 0x0140.
 W3   low       The magnitude max + min/2 can be 11.8%    Accepted. The reference model makes the   partition bench, every case,
                high, more than the difference between    same choice bit for bit. Without noise    reports checked bit for bit.
                the magnitudes of two bins midway         the bin choice leaves at most 8.5 kHz (a  Reference model test of the
@@ -172,17 +172,22 @@ W4   high      A candidate lists every N_ID_2 detected   Fixed in release 1.1. T
                path), and 4 to 89 of 100 from 4 to 9 on  Sections 3.2 and 3.4). No wrong PCI in    +9, every bin). Partition
                two paths. Entries 6 or more samples      any draw from -15 to +15, on one path or  bench, every candidate word
                early fail as well.                       two. sss_cycles stays at 2,539.           checked whole.
-W5   medium    A sector 6 dB below the strongest of its  Open. Lowering THRESH below 0x0200 would  reference model. The site
-               site holds about a seventh of the         break the usage rule of W2, and below     cases of the top bench run at
-               window's energy. Its M^2/E is about 400   about 0x0110 noise and the stronger       THRESH 0x0140, below the
-               on one path and 218 to 397 on two, below  sectors' data symbols give false          floor, so that every sector is
-               the THRESH floor of 0x0200 (512), so the  reports. The partition would need a       reported.
-               partition never reports it at the usage   threshold that follows the site's
-               rule of W2.                               strongest sector.
-W6   medium    Through two paths, a sector 6 dB below    Open, as W5. Release 1.0 and 1.1 alike.   reference model run
-               the strongest of its site is missing      The bench's site cases carry the sector   site_table, candidates formed by
-               from the candidate at 117 of 200 sites,   at 0x0140 through tuned draws.            the partition model.
-               even at THRESH 0x0140.
+W5   medium    A sector 6 dB below the strongest of its  Fixed in release 1.3 by the sector test   model runs sector_table and
+               site holds about a seventh of the         at the candidate's peak sample            false_reports. Top bench run
+               window's energy. Its M^2/E is about 400   (Ocalyn-CSE Interface Specification,      test=cosited, case site_reset
+               on one path and 218 to 397 on two, below  Section 4.4). Model run sector_table at   at reset values with draws not
+               the THRESH floor of 0x0200 (512), so the  bin centres: such sectors missing from    tuned; partition bench, the
+               partition never reports it at the usage   their candidates at 198 of 200 sites on   same case.
+               rule of W2.                               one path at 0x0200 in release 1.2.2, at
+                                                         none in 1.3, on one path and two, at
+                                                         0x0200 and at the reset value.
+W6   medium    Through two paths, a sector 6 dB below    Fixed in release 1.3, as W5. Model run    model run sector_table; top
+               the strongest of its site is missing      sector_table, two paths at bin centres:   bench case site_reset,
+               from the candidate at 117 of 200 sites,   sectors at -6 dB missing at 200 of 200    channels 1 and 2 (two paths).
+               even at THRESH 0x0140.                    sites at 0x0200 in release 1.2.2, at
+                                                         none in 1.3. Three of the 200 get a
+                                                         wrong PCI from the search (finding T4,
+                                                         open).
 ===  ========  ========================================  ========================================  ==============================
 
 4 Review of the Built Design
@@ -297,10 +302,12 @@ L2   medium    Sectors of one site whose timing lies     Fixed. An entry within 
                185 of 200 such sites two jobs and 13     Section 3.4): 1.07 jobs a site, as in     run test=windows, case
                three, 980 cycles each beyond the first,  release 1.0.                              late_entries, whose beat order
                with no PCI gained.                                                                 differs under the two rules.
-L3   low       The SSS beat carries the candidate's      Open. Release 1.1 changes only what W4    Ocalyn-CSE Interface
-               peak p, not the entry's own peak, so two  needs. The PSS beats give each entry's    Specification, Section 6.1
-               entries of one candidate 6 and 9          own sample.
-               samples late are both reported at p.
+L3   low       The SSS beat carries the candidate's      Fixed in release 1.3. Each SSS beat       reference model test of the
+               peak p, not the entry's own peak, so two  gives p plus its entry's offset, modulo   late entries' samples; top
+               entries of one candidate 6 and 9 samples  2^24 (Ocalyn-CSE Interface                bench, every SSS beat's sample
+               late are both reported at p.              Specification, Section 6.1).              against its candidate's peak
+                                                                                                   and offset (case late_entries,
+                                                                                                   +6 and +9).
 L4   low       The documents described release 1.0 in    Fixed.                                    this document, Ocalyn-CSE
                W4, in the estimate tables of Section                                               Design Specification, Section
                3.3 and in the sentence on co-sited                                                 3.3
