@@ -459,4 +459,17 @@ T11  low       At 30 dB over the noise of 3 units, with  Fixed in the text. The 
                target level, three equal sectors
                through two paths give a median of 735
                to 739 at both 18 and 30 dB.
+T12  medium    Found after the review by the bench case  Open. A sector entry could be required    case dense, channel 0 (the
+               dense. On its channel 0 a PSS of another  to peak at p, where a co-sited sector     entry is in its expected
+               N_ID_2 ends 44 samples after a            peaks, while a neighbour's partial        candidate words).
+               candidate's peak p, so at p it fills 84   overlap still grows on the next sample.
+               of the 128 taps and its N_ID_2 reaches    That needs each N_ID_2's magnitude at p
+               0.37 of the lead, over the ratio of       held for one more sample and a review of
+               5/16. The sector test adds that N_ID_2    its own.
+               at p with the lead's bin, and its
+               search, which is off in that case, would
+               give a PCI that does not exist. The
+               figures of the Ocalyn-CSE Design
+               Specification, Section 2.3 hold no
+               neighbour cell.
 ===  ========  ========================================  ========================================  ==============================

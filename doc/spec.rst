@@ -207,7 +207,10 @@ such sites for each spacing from 0 to 15 samples, level and pair of bins,
 the test raised the right PCIs from 99 to 150 of 600 to 245 to 278, and 14
 to 55 of some 300 searches gave a PCI of neither site, against none to 6 of
 101 to 156 without it (model run two_sites, Ocalyn-CSE Design Review,
-findings T2 and T4). Both stay open.
+findings T2 and T4). Both stay open. A neighbour cell of another N_ID_2
+whose PSS ends some 44 samples after the peak fills most of the taps at p
+and can join as well, at 0.37 of the lead in the bench case dense (finding
+T12, open).
 Each SSS beat carries the winner's metric, and the reference model gives
 such wrong PCIs a lower winner-to-runner-up ratio than most right ones, so
 a runner-up figure in the beat is the planned next step.
