@@ -10,9 +10,8 @@ Ocalyn-CSE Release Notes
 =============
 
 Release 1.3 changes the function of both levels. It answers review findings
-W5, W6 and L3 (Ocalyn-CSE Design Review, Sections 3 and 6). The Design and
-Interface Specifications and the reference model describe it from commit
-ca53890.
+W5, W6 and L3 (Ocalyn-CSE Design Review, Sections 3 and 6), and the change
+was reviewed before its RTL was written (same document, Section 7).
 
 * A sector test in the partition's candidate window adds weaker sectors of
   a site to its candidate. At the candidate's peak sample p, every N_ID_2
@@ -21,24 +20,40 @@ ca53890.
   offset 0 and with the bin of the entry that gives p. An N_ID_2 detected in
   the window keeps its own maximum, bin and offset (Ocalyn-CSE Interface
   Specification, Section 4.4, and Design Specification, Section 2.3).
-* SECTOR_RATIO is the new field CTRL[5:2] of each partition, with a reset
-  value of 4, and must be kept at 4 or 5. At 0 the test adds no entry.
-  The reset value of CTRL becomes 0x13.
+* SECTOR_RATIO is a new partition register at 0x08, bits [3:0], with a
+  reset value of 5, and must be kept at 5. At 0 the test adds no entry.
+  COMMIT copies it with registers 0x00 to 0x07. CTRL is unchanged, so
+  software that writes CTRL whole keeps the test on.
 * The reset value of THRESH is lowered from 0x0400 to 0x0200, the floor of
   the usage rule of W2. Through two paths a site of three equal sectors
-  never reached 0x0400 at any SNR in the reference model, because the
-  window energy holds every sector's energy.
+  never reached 0x0400 in the reference model, because the window energy
+  holds every sector's energy.
 * Each SSS beat's sample field, bits [55:32], carries the sample of its own
   entry, the peak sample p plus the entry's offset, modulo 2^24. Up to
   release 1.2.2 it carried p for every entry of a candidate (Ocalyn-CSE
   Interface Specification, Section 6.1).
+* The partition's lane magnitudes are registered as one 18-bit sum instead
+  of two parts, which removes 120 flip-flops and pays for the test's area.
+* Placement puts the top's tone-memory read registers under their pins, in
+  the band that the pins face (runs record layout_memory_read_registers).
+* The benches take 7.1 s (partition) and 23.8 s (top) for all their runs,
+  against 45 s and 58 s, since the ring master's requests now wait on one
+  shared condition instead of one each.
 
 The PSS report is unchanged. It lists only the N_ID_2 that passed the
 threshold test at its sample, and its latency L_P stays the same, because
 the sector test works from the detections that the report also takes.
 Entries added by the sector test share the lead's bin and offset, so a site
-of three sectors is searched as one job of three searches (Ocalyn-CSE
-Design Specification, Section 3.4).
+of three sectors is searched as one job of three searches, 5,649 cycles
+(Ocalyn-CSE Design Specification, Section 3.4).
+
+The review and the benches found limits that stay open (Ocalyn-CSE Design
+Review, Section 7). A site whose timing lies between two samples can fall
+under the threshold floor whole (T1, T5). A weak sector that the test adds
+can get a wrong PCI from the search, 3 of 200 sectors at -6 dB through two
+paths at bin centres (T4), and 14 to 55 of some 300 searches where a second
+site shares the window (T2). A neighbour cell's PSS that ends some 44
+samples after the peak can join as an entry of its own N_ID_2 (T12).
 
 2 Release 1.2.2
 ===============
