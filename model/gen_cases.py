@@ -28,6 +28,7 @@ SITE_MARGIN_MIN = 1.2
 # The site channels therefore use a threshold below the usage floor, still
 # above the largest that noise and the stronger sectors' symbols reach.
 SITE_THRESH = 0x0140
+EDGE_THRESH = 0x0300
 
 # Channels of the co-sited sites: one path, and two paths whose second
 # arrives 4 samples later at -3 dB
@@ -52,6 +53,7 @@ class ChannelPlan:
     entries: list = field(default_factory=list)
     sector_test: bool = False
     ratio_off: bool = False
+    left_out: bool = False
     own_phase: bool = False
 
 
@@ -451,8 +453,91 @@ def site_reset():
     return CasePlan("site_reset", 15, 1280, channels)
 
 
+def sector_tie(plan, nid2, ratios):
+    """At the window's peak record, 16 M of nid2 equals SECTOR_RATIO x L for
+    one of the ratios, and nid2 is detected nowhere in the window. The ratio
+    found is written to the plan, which the next simulation commits."""
+    def goal(o):
+        _, best, detected = partition.detect(o["result"].magnitude, o["result"].energy, o["registers"].thresh)
+        hits = np.flatnonzero(detected.any(axis=1))
+        if len(hits) == 0:
+            return False
+        start = hits[0]
+        largest = -1
+        for n in range(start, start + partition.CANDIDATE_WINDOW):
+            if detected[n, nid2]:
+                return False
+            if detected[n].any():
+                lead = max(int(best[n, i]) for i in range(3) if detected[n, i])
+                if lead > largest:
+                    largest = lead
+                    magnitude = int(best[n, nid2])
+        ratio = next((r for r in ratios if 16 * magnitude == r * largest), None)
+        if ratio is None:
+            return False
+        plan.writes = commit([(0x01, EDGE_THRESH & 0xFF), (0x02, EDGE_THRESH >> 8), (0x08, ratio)])
+        return True
+    return goal
+
+
+def sector_edge():
+    # Channel 0 carries a site whose weakest sector's phase is stepped until
+    # 16 M at the peak equals SECTOR_RATIO x L exactly, for a ratio of 8 to 15
+    # that the channel then writes, so the strict test leaves that sector out.
+    # THRESH 0x0300 keeps the sector below the threshold. Channels 1 to 3
+    # carry one cell each.
+    plan = ChannelPlan(sectors(40, 200, 5e3, (18.0, 15.0, 12.0), FLAT), noise_rms=3.0,
+                       writes=commit([(0x01, EDGE_THRESH & 0xFF), (0x02, EDGE_THRESH >> 8)]),
+                       margin_min=SITE_MARGIN_MIN, left_out=True, own_phase=True)
+    plan.tunes = [Tune(2, 0.0, 6.3, 0.003, sector_tie(plan, 2, range(8, 16)), "phase")]
+    singles = [ChannelPlan([Cell(pci, 200, 10e3, 6.0)]) for pci in (604, 608, 612)]
+    return CasePlan("sector_edge", 16, 700, [plan] + singles)
+
+
+def added_bin(nid2, other):
+    """N_ID_2 nid2 joins the candidate through the sector test, and both its
+    own best bin where the window opens and the bin kept for N_ID_2 other
+    differ from the bin of the entry that gives the peak."""
+    def goal(o):
+        result = o["result"]
+        best_bin, _, _ = partition.detect(result.magnitude, result.energy, o["registers"].thresh)
+        if len(result.candidates) != 1 or len(result.reports) == 0:
+            return False
+        candidate = result.candidates[0]
+        opened = result.reports[0].index
+        listed = 0
+        for report in result.reports:
+            listed |= report.mask
+        lead = candidate.bins[next(i for i in range(3) if candidate.mask >> i & 1 and candidate.offsets[i] == 0
+                                   and listed >> i & 1 and i != nid2)]
+        return (candidate.mask == 0b111 and not listed >> nid2 & 1 and candidate.bins[nid2] == lead
+                and best_bin[opened, nid2] != lead and candidate.bins[other] != lead)
+    return goal
+
+
+def sector_bins():
+    # A site's lead and a weaker sector that joins through the sector test,
+    # and a cell of another site in another bin within the same window. On
+    # channel 0 that cell opens the window 3 samples before the peak, and the
+    # weaker sector is N_ID_2 1, whose best bin there is not the lead's. On
+    # channel 1 N_ID_2 1 gives the peak and N_ID_2 0, in another bin, comes
+    # 3 samples later. The weaker sector's phase is stepped until the goal
+    # holds. No SSS search is made, since two sites share each window.
+    layouts = [
+        ([Cell(120, 200, 5e3, 18.0), Cell(121, 200, 5e3, 12.0), Cell(935, 197, -15e3, 15.0)], 1, 2),
+        ([Cell(286, 200, 5e3, 18.0), Cell(287, 200, 5e3, 12.0), Cell(624, 203, -15e3, 15.0)], 2, 0),
+    ]
+    channels = []
+    for cells, weak, other in layouts:
+        plan = ChannelPlan(cells, noise_rms=3.0, sector_test=True)
+        plan.tunes = [Tune(1, 0.0, 6.3, 0.05, added_bin(weak, other), "phase")]
+        channels.append(plan)
+    channels += [ChannelPlan([Cell(pci, 200, 10e3, 6.0)]) for pci in (908, 912)]
+    return CasePlan("sector_bins", 17, 700, channels, search=False)
+
+
 CASES = [basic, cosited, offset380, burst, workload, noise, windows, clamp, dense, agc, queue, site_flat,
-         site_paths, late_entries, site_reset]
+         site_paths, late_entries, site_reset, sector_edge, sector_bins]
 
 
 # Generation
@@ -628,7 +713,7 @@ def check(case, outcome):
             if report is None or not report.mask >> cell.nid2 & 1:
                 if plan.sector_test and sector_entry(result, cell):
                     pass
-                elif plan.ratio_off and not anywhere(result, o["sss"], cell):
+                elif (plan.ratio_off or plan.left_out) and not anywhere(result, o["sss"], cell):
                     continue
                 else:
                     problems.append(f"channel {c}: PCI {cell.pci} at {cell.peak} not reported")

@@ -435,6 +435,52 @@ def test_site_reset_case():
     assert masks != [word >> 6 & 7 for word in stored] and all(mask == 0b111 for mask in masks)
 
 
+
+def test_sector_edge_case():
+    # On channel 0, 16 M of N_ID_2 2 at the peak equals SECTOR_RATIO x L, so
+    # the strict test leaves it out; one sixteenth less would add it
+    writes = [(word >> 8 & 0xFF, word & 0xFF) for word in read_case_words("sector_edge", "config.hex")
+              if word >> 16 == 1]
+    registers = partition.Registers.from_writes(writes)
+    assert 8 <= registers.sector_ratio <= 15
+    words = read_case_words("sector_edge", "ch0_samples.hex")
+    real = [(word & 0xFF) - (256 if word & 0x80 else 0) for word in words]
+    imag = [(word >> 8) - (256 if word & 0x8000 else 0) for word in words]
+    result = partition.run(real, imag, registers)
+    _, best, detected = partition.detect(result.magnitude, result.energy, registers.thresh)
+    peak = result.candidates[0].peak
+    lead = max(int(best[peak, i]) for i in range(3) if detected[peak, i])
+    assert 16 * int(best[peak, 2]) == registers.sector_ratio * lead
+    assert not detected[peak - partition.CANDIDATE_WINDOW:peak + partition.CANDIDATE_WINDOW, 2].any()
+    assert [k.encode() for k in result.candidates] == read_case_words("sector_edge", "ch0_cand.hex")
+    assert result.candidates[0].mask == 0b011
+    registers.sector_ratio -= 1
+    assert partition.run(real, imag, registers).candidates[0].mask == 0b111
+
+
+
+def test_sector_bins_case():
+    # The entry of the sector test takes the bin of the entry that gives the
+    # peak, which differs from its own best bin where the window opens
+    # (channel 0) and from the bin kept for N_ID_2 0 (channel 1)
+    for c, weak in ((0, 1), (1, 2)):
+        words = read_case_words("sector_bins", f"ch{c}_samples.hex")
+        real = [(word & 0xFF) - (256 if word & 0x80 else 0) for word in words]
+        imag = [(word >> 8) - (256 if word & 0x8000 else 0) for word in words]
+        result = partition.run(real, imag, partition.Registers())
+        best_bin, _, _ = partition.detect(result.magnitude, result.energy, partition.Registers().thresh)
+        assert [k.encode() for k in result.candidates] == read_case_words("sector_bins", f"ch{c}_cand.hex")
+        candidate = result.candidates[0]
+        assert candidate.mask == 0b111
+        assert not any(r.mask >> weak & 1 for r in result.reports)
+        lead = candidate.bins[c]
+        assert candidate.bins[weak] == lead and candidate.offsets[weak] == 0
+        if c == 0:
+            assert best_bin[result.reports[0].index, weak] != lead
+        else:
+            assert candidate.bins[0] != lead
+
+
 # SSS search
 
 def test_sss_search_at_each_bin():

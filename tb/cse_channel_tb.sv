@@ -1598,6 +1598,15 @@ module cse_channel_tb;
                     replay_case(c, 32, 0);
                 end
 
+                // N_ID_2 2 meets 16 M = SECTOR_RATIO x L exactly at the peak and stays out
+                u_case.load("sector_edge");
+                run_case_channel(0, 32, 0);
+
+                // Sector entries whose own bin and N_ID_2 0's bin differ from the peak entry's
+                u_case.load("sector_bins");
+                for (int c = 0; c < 2; c++)
+                    run_case_channel(c, 32, 0);
+
                 u_case.load("cosited");
                 test_snapshot_traffic(20);
                 test_mode_resets();

@@ -1655,6 +1655,8 @@ module ocalyn_cse_tb;
                 load_case("site_reset");
                 run_case("site_reset", 1'b1);
                 check_sites("site_reset", 6);
+                load_case("sector_edge");
+                run_case("sector_edge", 1'b1);
             end
             "site_flat": begin
                 load_case("site_flat");
