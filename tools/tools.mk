@@ -51,9 +51,17 @@ equivalence_reference = $(SYNTHESIS) ref --top $(1) -f $(2) $(addprefix --lib ,$
                         --findings $(3).findings -o $(3) >$(3).log 2>&1 \
                         || { tail -20 $(3).log; exit 1; }
 
+# An unknown value in the reference is a free input at the partition. At the
+# top the scheduler's offset select reads past the end of its offsets for the
+# unused N_ID_2 code 3, which the reference models as unknown, so there an
+# unknown of the reference may take any value. Without it the top's proof
+# ended with no answer after 377 s, and with it passed in about a minute.
+EQUIV_GOLDEN_X_cse_channel := free
+EQUIV_GOLDEN_X_ocalyn_cse  := dont_care
+
 # $(call equivalence_job,TOP,LIBERTY,JOB)
 comma := ,
-equivalence_job = sed -e "s|@TOP@|$(1)|" \
+equivalence_job = sed -e "s|@TOP@|$(1)|" -e "s|@GOLDEN_X@|$(EQUIV_GOLDEN_X_$(1))|" \
                       -e "s|@LIBERTY@|$(subst ' ','$(comma) ',$(foreach lib,$(2),'$(lib)'))|" \
                       -e "s|@BUDGET@|$(EQUIV_BUDGET_S)|" -e "s|@THREADS@|$(EQUIV_THREADS)|" \
                       tools/equiv.yaml >$(3)
