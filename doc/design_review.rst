@@ -472,4 +472,16 @@ T12  medium    Found after the review by the bench case  Open. A sector entry co
                figures of the Ocalyn-CSE Design
                Specification, Section 2.3 hold no
                neighbour cell.
+T13  low       Found by a dry run of continuous          Open in the RTL. Equivalence at the top   make equiv at the top
+               integration. cse_sss_sched selects a      takes an unknown of the RTL as any        (tools/tools.mk gives the
+               search's offset as bits 5 x search_nid2   value, and then proves the final netlist  setting and its reason); a
+               to 5 x search_nid2 + 4 of its 15 offset   equal in 42 s. The select written out,    netlist with one AND made an
+               bits, so the unused N_ID_2 code 3 reads   with code 3 reading offset 0, changed     OR is found not equivalent.
+               past the end, which the RTL gives as      the top's netlist, and the first layout
+               unknown. The search never runs with code  of it stopped at global route with
+               3, but the top's equivalence proof,       congestion at the west end of the band
+               which takes an unknown of the RTL as a    between tone memories 2 and 3 (run
+               free input, ended with no answer after    select_written_out), so it waits for a
+               377 s.                                    release with time to lay the top out
+                                                         again.
 ===  ========  ========================================  ========================================  ==============================

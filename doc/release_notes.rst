@@ -36,9 +36,9 @@ was reviewed before its RTL was written (same document, Section 7).
   of two parts, which removes 120 flip-flops and pays for the test's area.
 * Placement puts the top's tone-memory read registers under their pins, in
   the band that the pins face (runs record layout_memory_read_registers).
-* The benches take 7.1 s (partition) and 23.8 s (top) for all their runs,
-  against 45 s and 58 s, since the ring master's requests now wait on one
-  shared condition instead of one each.
+* The benches simulate all their runs in 7.8 s (partition) and 20.7 s
+  (top), with the new cases, against 45 s and 58 s, since the ring master's
+  requests now wait on one shared condition instead of one each.
 
 The PSS report is unchanged. It lists only the N_ID_2 that passed the
 threshold test at its sample, and its latency L_P stays the same, because
@@ -53,7 +53,10 @@ under the threshold floor whole (T1, T5). A weak sector that the test adds
 can get a wrong PCI from the search, 3 of 200 sectors at -6 dB through two
 paths at bin centres (T4), and 14 to 55 of some 300 searches where a second
 site shares the window (T2). A neighbour cell's PSS that ends some 44
-samples after the peak can join as an entry of its own N_ID_2 (T12).
+samples after the peak can join as an entry of its own N_ID_2 (T12). The
+scheduler's offset select reads past the end of its offsets for the unused
+N_ID_2 code 3, so equivalence at the top takes an unknown of the RTL as any
+value (T13).
 
 2 Release 1.2.2
 ===============
