@@ -229,7 +229,11 @@ recovered within the partition's own peak unit. Each lane's magnitude
 max + floor(min / 2) of two parts below 2^17 stays below 2^18, so it is
 held in 18 bits rather than 19, and it is registered as one sum rather than
 as its two parts (35 bits), which the next cycle added. That removes 120
-flip-flops. After synthesis the partition holds 741,299 um2 of cells and
+flip-flops. With 6-bit samples and the stored replicas each part stays at
+or below 32 x 721 = 23,072, so M never exceeds 34,608, and bits 16 and 17
+of the sum are always 0 (runs record mutants_sector_test). A path of 16
+bits would save another 48 flip-flops, which waits for the next layout of
+the partition. After synthesis the partition holds 741,299 um2 of cells and
 macros, against 738,677 um2 in release 1.2.2, and its utilization at the
 floorplan stage is 61.77%, within the 62.0% of the frozen outline.
 
