@@ -15,7 +15,7 @@ Its west edge is turned toward the digital front end (DFE), and it reports to
 the scanner's processor over AXI4-Stream from its east edge. The outline was
 fixed at RTL freeze and is given below as the sign-off of the release run
 of release 1.2 at commit 80cadfc (run release_1_2) measured it. Release
-1.2.2 (commit b446c35, run release_1_2_2) keeps the outlines, and the cell
+1.3 (commit 83ca554, run release_1_3) keeps the outlines, and the cell
 counts, timing, power and drop figures in these notes come from its
 sign-off.
 
@@ -26,7 +26,7 @@ Block outline        2,936.64 x 2,351.16 µm,           release_1_2
                      6.905 mm², aspect ratio 1.25
 Partition outline    2,355.84 x 567.00 µm, four        release_1_2
                      stacked on the west edge
-Placed cells         40,588 in the top, 47,120 in      release_1_2_2
+Placed cells         42,288 in the top, 47,040 in      release_1_3
                      each partition
 ===================  ================================  ==================
 
@@ -128,17 +128,17 @@ rule does not apply between them.
 The specification's limit of 3% static IR drop per rail is shared as 2.0% in
 a partition and 1.0% at the top. The drops measured by sign-off, from the
 block's supply pins to every cell with ideal supplies at the pins, are given
-below. Together they use 0.26% of the rail, so the chip grid may drop up to
-2.74% (32 mV) between its supply and the block's pins while every cell stays
+below. Together they use 0.30% of the rail, so the chip grid may drop up to
+2.70% (32 mV) between its supply and the block's pins while every cell stays
 within 3%.
 
 ===================  ================  =======  ==========================
 Figure               Value             Limit    Run
 ===================  ================  =======  ==========================
-Drop in a partition  0.096% (1.1 mV)   2.0%     release_1_2_2, sign-off
-Drop at the top      0.163% (2.0 mV)   1.0%     release_1_2_2, sign-off
-Both levels          0.259% (3.1 mV)   3%
-Power, typical       303.6 mW          none     release_1_2_2, sign-off,
+Drop in a partition  0.127% (1.5 mV)   2.0%     release_1_3, sign-off
+Drop at the top      0.170% (2.0 mV)   1.0%     release_1_3, sign-off
+Both levels          0.297% (3.6 mV)   3%
+Power, typical       303.2 mW          none     release_1_3, sign-off,
                                                 its own workload
 ===================  ================  =======  ==========================
 
@@ -167,7 +167,13 @@ ring_clk   fast_1p32V_m40C  0.551 ns      0.550 to 0.568 ns
 
 The mean arrivals are those of the top's sign-off and the port registers'
 range is that of flat timing of both netlists, both in the release run at
-commit b446c35. At the slow corner the top's sign-off, which times the
+commit b446c35 (release 1.2.2). In the release run of release 1.3 at commit
+73bc02e the top's sign-off gives a mean ``clk`` arrival of 2.321 ns at the
+slow corner, and flat timing puts the means of the port and boundary
+register groups at 2.311 to 2.398 ns (``clk``) and 1.184 to 1.221 ns
+(``ring_clk``) at the slow corner, and at 0.936 to 1.000 ns and 0.478 to
+0.500 ns at the fast corner. The other figures of the table were not
+measured again. At the slow corner the top's sign-off, which times the
 partitions through their views, puts the registers on the block's ports
 within 0.031 ns of the mean arrival, and the skew over all of the top's
 registers at 0.133 ns. The port budgets count from the mean arrival,
@@ -356,10 +362,10 @@ marker. Fill on TopMetal2 between the block's straps keeps the TM2.bR
 spacing wherever a fill shape is wider than 5 µm.
 
 Fill adds coupling capacitance to every signal wire, which the sign-off
-timing did not include. The block's smallest slack is +0.129 ns for setup at
-the slow corner and +0.083 ns for hold at the fast corner, both at the top
-(release run at commit b446c35). In a partition they are +0.375 ns and
-+0.049 ns. Flat timing of both netlists gives +0.090 ns and +0.049 ns.
+timing did not include. The block's smallest slack is +0.217 ns for setup at
+the slow corner and +0.064 ns for hold at the fast corner, both at the top
+(release run at commit 83ca554). In a partition they are +0.397 ns and
++0.067 ns. Flat timing of both netlists gives +0.157 ns and +0.046 ns.
 After fill the block must be
 extracted again with its fill and timed at both corners.
 
@@ -385,15 +391,18 @@ Item                            Figure                                      Run
 Density                         no fill in the layouts; the block alone     kit's density deck
                                 fails M1.j to M5.j, TM1.c, TM2.c and        on the layout of
                                 M2Fil.h to M5Fil.h (Section 9)              margins_2
-Weak co-sited sector            a sector 6 dB below the strongest of its    reference model
-                                site is not detected at the THRESH floor
-                                of 0x0200 (Design Review, W5)
-Weak sector through two paths   a sector 6 dB below the strongest of its    reference model run
-                                site, through two paths, is missing from    site_table
-                                the candidate at 117 of 200 sites at
-                                THRESH 0x0140 (Design Review, W6)
-Wire capacitance estimate       57.8% (partition) and 53.0% (top) of nets   make rc-report in
-after global route              of 100 µm or more within 10% of             release_1_2_2
+Wrong PCI of a weak sector      3 of 200 sectors at -6 dB through two       reference model runs
+                                paths at bin centres; 14 to 55 of some 300  sector_table and
+                                searches where a second site shares the     two_sites
+                                candidate window (Design Review, T2, T4)
+Neighbour joining a candidate   a PSS of another N_ID_2 ending 44 samples   bench case dense
+                                after a peak reaches 0.37 of the lead and
+                                joins (Design Review, T12)
+Site between two samples        a site of three equal sectors through two   runs of the design
+                                paths half a sample off stays under THRESH  review
+                                0x0200 (Design Review, T1, T5)
+Wire capacitance estimate       56.8% (partition) and 52.1% (top) of nets   make rc-report in
+after global route              of 100 µm or more within 10% of             release_1_3
                                 extraction, against 90%
 ==============================  ==========================================  ======================
 

@@ -58,6 +58,29 @@ scheduler's offset select reads past the end of its offsets for the unused
 N_ID_2 code 3, so equivalence at the top takes an unknown of the RTL as any
 value (T13).
 
+Release 1.3 is commit 73bc02e, and its release run is runs record
+release_1_3. One ``make signoff`` from a clean clone with an empty
+``build/`` and an empty HOME exited with 0 after 72 minutes and gave
+SIGNOFF PASS at both levels (31 checks passed), with every recorded figure
+within 2%, the kit's extra DRC rules and the project's own checks passed,
+500 of 500 paths within 5% in delay and every stage's excess within the
+margins of release 1.2.2. ``signoff run --release`` gave SIGNOFF PASS at
+both levels. ``make handoff`` wrote every view but failed its check of the
+top's timing model by 0.1 ps on one port, so its manifest was not written.
+A dry run of continuous integration on the release commit passed in 35
+minutes. Its figures against release 1.2.2 are given below.
+
+=================================  ===============  ===============  ===============  ===============
+Figure                             cse_channel      cse_channel      ocalyn_cse       ocalyn_cse
+                                   1.2.2            1.3              1.2.2            1.3
+=================================  ===============  ===============  ===============  ===============
+Placed cells                       47,120           47,040           40,588           42,288
+Setup slack, sign-off              +0.375 ns        +0.397 ns        +0.129 ns        +0.217 ns
+Hold slack, sign-off               +0.049 ns        +0.067 ns        +0.083 ns        +0.064 ns
+Power, typical                     61.3 mW          60.7 mW          303.6 mW         303.2 mW
+Static IR drop                     0.096%           0.127%           0.163%           0.170%
+=================================  ===============  ===============  ===============  ===============
+
 2 Release 1.2.2
 ===============
 

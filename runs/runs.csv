@@ -109,3 +109,5 @@ read_regs_placed,ocalyn_cse,final,0.030,0.000,0.090,,0,,,same RTL with the read 
 layout_1_3,cse_channel,final,0.348,0.000,0.069,,0,770264,47040,RTL of 8e0f707 with the read-register placement; sign-off timing setup +0.397 hold +0.067; every stage within its margin (0.351 0.177 0.013 0.004); delay 500 of 500; capacitance 56.8%; floorplan utilization 61.77%
 layout_1_3,ocalyn_cse,final,0.252,0.000,0.068,1210,0,723211,42288,sign-off timing setup +0.217 hold +0.064; every stage within its margin (0.669 0.256 0.039 0.065); delay 500 of 500; capacitance 52.1%
 select_written_out,ocalyn_cse,global_setup,,,,9366,,,,RTL of 73bc02e with the entry-offset select written out (code 3 reads offset 0); global route stopped with congestion (GRT-0116) at the west end of the band between tone memories 2 and 3, up to 160% near (2448, 1786) um; not kept
+release_1_3,cse_channel,final,0.348,0.000,0.069,,0,770264,47040,make signoff from a clean clone of 73bc02e (release 1.3); SIGNOFF PASS; sign-off setup +0.397 hold +0.067; every stage within its margin (0.351 0.177 0.013 0.004); delay 500 of 500; capacitance 56.8%; --release SIGNOFF PASS
+release_1_3,ocalyn_cse,final,0.252,0.000,0.068,,0,723211,42288,SIGNOFF PASS; sign-off setup +0.217 hold +0.064; flat timing setup +0.157 hold +0.046; every stage within its margin (0.669 0.256 0.039 0.065); delay 500 of 500; capacitance 52.1%; --release SIGNOFF PASS; make handoff failed on one model port by 0.1 ps
