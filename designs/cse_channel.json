@@ -31,7 +31,7 @@
             "files": ["tb/ring_master.sv", "tb/case_loader.sv", "tb/cse_channel_tb.sv"],
             "inc": [], "data": ["tests/cases"], "seconds": 40, "timescale": "1ns/1ps",
             "plusargs": ["+test=basic", "+test=cosited", "+test=offset", "+test=burst", "+test=noise",
-                         "+test=windows", "+test=edges", "+test=interval",
+                         "+test=windows", "+test=edges", "+test=interval", "+test=fetch",
                          "+test=resets +verilator+rand+reset+2 +verilator+seed+7"]},
   "spec": "doc/spec.rst",
   "model": "model/partition.py",

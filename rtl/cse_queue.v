@@ -231,9 +231,10 @@ module cse_queue (
     reg        released;
     reg        cand_valid_q;
     reg        fetching;
+    reg        fetch_streamed;
 
     wire release_accept = release_q & shown_valid & ~released;
-    wire fetch_accept   = fetch_req_q & shown_valid & ~released & ~release_accept & ~fetching;
+    wire fetch_accept   = fetch_req_q & shown_valid & ~released & ~release_accept & ~fetch_streamed;
     wire copy_slot_next = slot_head ^ slot_count[0];
 
     // A candidate whose copy starts as a slot is released goes one word down
@@ -353,6 +354,19 @@ module cse_queue (
             if (fetch_arrived) begin
                 fetch_data_q <= read_q;
             end
+        end
+    end
+
+    // A fetch streams from the cycle after its request to the cycle of its
+    // word 127, which is still in the read pipeline after its address has
+    // gone. The registered request is judged by the cycle in which it came.
+    wire streaming = fetch_accept | fetching | fetch_issued | fetch_arrived | fetch_valid_q;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            fetch_streamed <= 1'b0;
+        end else begin
+            fetch_streamed <= streaming;
         end
     end
 

@@ -73,16 +73,19 @@ module cse_ring_node #(
         .q     (ring_settled)
     );
 
+    // Neither reset clears these views of the other domain's reset, so they
+    // are right from the first frame and the first cycle after either reset
+    // ends. Both clocks run through a reset's minimum length.
     cse_sync #(.WIDTH(1)) u_core_held (
         .clk   (ring_clk),
-        .rst_n (ring_reset_n),
+        .rst_n (1'b1),
         .d     (core_in_reset),
         .q     (core_held)
     );
 
     cse_sync #(.WIDTH(1)) u_ring_running (
         .clk   (clk),
-        .rst_n (core_reset_n),
+        .rst_n (1'b1),
         .d     (ring_reset_n),
         .q     (ring_running)
     );

@@ -12,6 +12,7 @@ module cse_channel_tb;
     localparam int EXPECT_FROM = 3;
     localparam int HISTORY     = 16384;
     localparam int LATENCY_MAX = 42;
+    localparam int FETCH_WATCH = 400;
 
     localparam logic [7:0] ADDRESS_COMMIT     = 8'h0F;
     localparam logic [7:0] ADDRESS_STATUS     = 8'h10;
@@ -925,6 +926,111 @@ module cse_channel_tb;
         end
     endtask
 
+    // Two one-cycle requests on the presented slot, the second some cycles
+    // after the first, with no copy running. Words 0 to 127 of the first
+    // fill cycles 5 to 132 after it and the fetch streams from cycle 1 to
+    // 132, so a second request in that span is ignored. One at 133 or later
+    // fetches the slot again.
+    task automatic fetch_twice(input logic [47:0] candidate, input int second);
+        int peak;
+        int offset;
+        int word;
+        int start;
+        int words;
+        int expected_words;
+        int misplaced;
+        int first_misplaced;
+        int wrong;
+        bit word_due;
+        logic [31:0] expected;
+
+        peak            = candidate[32:9];
+        offset          = sss_offset();
+        expected_words  = second > 132 ? 256 : 128;
+        words           = 0;
+        misplaced       = 0;
+        first_misplaced = -1;
+        wrong           = 0;
+        fetch_active    = 1'b1;
+
+        // Step k is what the rising edge k cycles after the first request takes
+        @(negedge clk);
+        for (int step = 0; step < FETCH_WATCH; step++) begin
+            fetch_req = step == 0 || step == second;
+            word = step - 5;
+            if (second > 132 && step >= second + 5)
+                word = step - second - 5;
+            word_due = word >= 0 && word < 128;
+            if (fetch_valid === 1'b1)
+                words++;
+            if (fetch_valid !== word_due) begin
+                if (misplaced == 0)
+                    first_misplaced = step;
+                misplaced++;
+            end else if (word_due) begin
+                start = peak - 127 + (word < 64 ? 0 : offset) + 2 * (word % 64);
+                expected = {fed_sample(start + 1), fed_sample(start)};
+                if (fetch_data !== expected) begin
+                    if (wrong == 0)
+                        fail($sformatf("second fetch_req at t0+%0d: word %0d at t0+%0d is %h, expected %h",
+                                       second, word, step, fetch_data, expected));
+                    wrong++;
+                end
+            end
+            @(negedge clk);
+        end
+        fetch_req    = 1'b0;
+        fetch_active = 1'b0;
+
+        if (words != expected_words)
+            fail($sformatf("second fetch_req at t0+%0d: %0d words streamed, expected %0d", second, words, expected_words));
+        if (misplaced > 0)
+            fail($sformatf("second fetch_req at t0+%0d: fetch_valid out of place in %0d cycles, first at t0+%0d",
+                           second, misplaced, first_misplaced));
+        if (wrong > 0)
+            fail($sformatf("second fetch_req at t0+%0d: %0d words with wrong data", second, wrong));
+        $display("fetch: second fetch_req at t0+%0d, %0d words streamed", second, words);
+    endtask
+
+    // Second requests during the lead of 5 cycles, during the last words of
+    // the stream, and in the first cycle after it
+    task automatic test_fetch_streaming();
+        int waited;
+        int delays [10] = '{1, 2, 3, 4, 5, 129, 130, 131, 132, 133};
+        logic [47:0] candidate;
+
+        restart();
+        pss_mode       = EXPECT_ANY;
+        cand_mode      = EXPECT_ANY;
+        fetch_repeat   = 0;
+        release_enable = 1'b0;
+
+        // First candidate of channel 0 only, so that no copy follows
+        play(0, 0, 599, 32);
+        waited = 0;
+        while (cand_valid !== 1'b1 && waited < 4000) begin
+            @(negedge clk);
+            waited++;
+        end
+        if (cand_valid !== 1'b1) begin
+            fail("fetch: no candidate presented 4,000 cycles after sample 599");
+            release_enable = 1'b1;
+            fetch_repeat   = 1;
+            return;
+        end
+        settle_clk(100);
+        candidate = cand_data;
+
+        foreach (delays[i]) begin
+            fetch_twice(candidate, delays[i]);
+            settle_clk(20);
+        end
+
+        release_enable = 1'b1;
+        fetch_repeat   = 1;
+        quiet_checkers();
+    endtask
+
     // Search and AGC switched off
     task automatic test_switches();
         // Search off, samples counted and nothing reported
@@ -1237,6 +1343,79 @@ module cse_channel_tb;
         check_registers("test mode, after the first frame after ring_rst_n");
         test_mode = 1'b0;
         restart();
+    endtask
+
+    // First frame after ring_rst_n rises, its command byte at the ring edge
+    // given, with rst_n held low from the same reset or high throughout.
+    // With rst_n held the core is still in reset when the frame arrives, so a
+    // write comes back rejected with RST and a STATUS read shows bit 2.
+    task automatic ring_first_frame(input bit core_held, input bit status_read, input int ring_edge);
+        logic [7:0] command_back;
+        logic [7:0] data;
+        logic [7:0] command_expected;
+        logic [7:0] status_expected;
+        bit came_back;
+        string what;
+
+        what = $sformatf("THRESH_LO write at ring edge %0d after ring_rst_n", ring_edge);
+        if (status_read)
+            what = $sformatf("STATUS read at ring edge %0d after ring_rst_n", ring_edge);
+        if (core_held)
+            what = {what, " with rst_n held"};
+        else
+            what = {what, " alone"};
+        status_expected = core_held ? 8'h04 : 8'h00;
+        restart();
+        @(posedge ring_clk);
+        #5.0;
+        if (core_held)
+            rst_n = 1'b0;
+        ring_rst_n = 1'b0;
+        settle_ring(6);
+        #5.0;
+        ring_rst_n = 1'b1;
+        registers_reset();
+        repeat (ring_edge - 1)
+            @(posedge ring_clk);
+
+        // Frame at the edge
+        if (status_read) begin
+            command_expected = core_held ? 8'h8A : 8'h88;
+            u_ring.read_once(0, ADDRESS_STATUS, data, command_back, came_back);
+            if (!came_back || command_back !== command_expected || data !== status_expected)
+                fail($sformatf("%s: returned %b, command %h, data %h, expected command %h and data %h",
+                               what, came_back, command_back, data, command_expected, status_expected));
+        end else begin
+            command_expected = core_held ? 8'h0E : 8'h08;
+            u_ring.write_once(0, 8'h01, 8'h5A, command_back, came_back);
+            if (!came_back || command_back !== command_expected)
+                fail($sformatf("%s: returned %b, command %h, expected %h", what, came_back, command_back,
+                               command_expected));
+            else if (!core_held)
+                ring_model[1] = 8'h5A;
+        end
+
+        // Registers a few ring cycles later, and again once rst_n has risen
+        settle_ring(3);
+        check_registers(what);
+        read_expect(ADDRESS_STATUS, status_expected, {what, ", STATUS after the frame"});
+        if (core_held) begin
+            #0.41;
+            rst_n = 1'b1;
+            settle_ring(4);
+            settle_clk(4);
+            check_registers({what, ", after rst_n"});
+            read_expect(ADDRESS_STATUS, 8'h00, {what, ", STATUS after rst_n"});
+        end
+    endtask
+
+    // Ring released first with rst_n held, and ring_rst_n alone
+    task automatic test_ring_release();
+        for (int held = 1; held >= 0; held--)
+            for (int status_read = 0; status_read < 2; status_read++)
+                for (int ring_edge = 3; ring_edge <= 5; ring_edge++)
+                    ring_first_frame(held, status_read, ring_edge);
+        $display("first frames at ring edges 3 to 5 after ring_rst_n, with rst_n held and high");
     endtask
 
     // Writes during and right after a main reset
@@ -1654,9 +1833,14 @@ module cse_channel_tb;
                 test_interval();
                 test_overrun();
             end
+            "fetch": begin
+                u_case.load("basic");
+                test_fetch_streaming();
+            end
             "resets": begin
                 u_case.load("basic");
                 test_first_access();
+                test_ring_release();
                 test_write_in_reset();
                 test_core_reset_traffic();
                 test_ring_reset_traffic();

@@ -1225,6 +1225,80 @@ module ocalyn_cse_tb;
         configure(4, 8'h07, 8'h20);
     endtask
 
+    // First frame for node 0 after ring_rst_n rises, its command byte at the
+    // ring edge given, with rst_n held low from the same reset or high
+    // throughout. With rst_n held the core is still in reset when the frame
+    // arrives, so a write comes back rejected with RST and a STATUS read
+    // shows bit 2.
+    task automatic ring_first_frame(input bit core_held, input bit status_read, input int ring_edge);
+        logic [7:0] command_back;
+        logic [7:0] data;
+        logic [7:0] command_expected;
+        logic [7:0] status_expected;
+        bit came_back;
+        string what;
+
+        what = $sformatf("node 0 CTRL write at ring edge %0d after ring_rst_n", ring_edge);
+        if (status_read)
+            what = $sformatf("node 0 STATUS read at ring edge %0d after ring_rst_n", ring_edge);
+        if (core_held)
+            what = {what, " with rst_n held"};
+        else
+            what = {what, " alone"};
+        status_expected = core_held ? 8'h04 : 8'h00;
+        restart();
+        @(posedge ring_clk);
+        #5.0;
+        if (core_held)
+            rst_n = 1'b0;
+        ring_rst_n = 1'b0;
+        settle_ring(6);
+        #5.0;
+        ring_rst_n = 1'b1;
+        registers_reset();
+        repeat (ring_edge - 1)
+            @(posedge ring_clk);
+
+        // Frame at the edge
+        if (status_read) begin
+            command_expected = core_held ? 8'h8A : 8'h88;
+            u_ring.read_once(0, ADDRESS_STATUS, data, command_back, came_back);
+            if (!came_back || command_back !== command_expected || data !== status_expected)
+                fail($sformatf("%s: returned %b, command %h, data %h, expected command %h and data %h",
+                               what, came_back, command_back, data, command_expected, status_expected));
+        end else begin
+            command_expected = core_held ? 8'h0E : 8'h08;
+            u_ring.write_once(0, 8'h00, 8'h05, command_back, came_back);
+            if (!came_back || command_back !== command_expected)
+                fail($sformatf("%s: returned %b, command %h, expected %h", what, came_back, command_back,
+                               command_expected));
+            else if (!core_held)
+                ring_model[0][0] = 8'h05;
+        end
+
+        // CTRL a few ring cycles later, and again once rst_n has risen
+        settle_ring(3);
+        check_registers(0, what);
+        read_expect(0, ADDRESS_STATUS, status_expected, {what, ", STATUS after the frame"});
+        if (core_held) begin
+            #0.41;
+            rst_n = 1'b1;
+            settle_ring(4);
+            settle_clk(4);
+            check_registers(0, {what, ", after rst_n"});
+            read_expect(0, ADDRESS_STATUS, 8'h00, {what, ", STATUS after rst_n"});
+        end
+    endtask
+
+    // Ring released first with rst_n held, and ring_rst_n alone
+    task automatic test_ring_release();
+        for (int held = 1; held >= 0; held--)
+            for (int status_read = 0; status_read < 2; status_read++)
+                for (int ring_edge = 3; ring_edge <= 5; ring_edge++)
+                    ring_first_frame(held, status_read, ring_edge);
+        $display("first frames for node 0 at ring edges 3 to 5 after ring_rst_n, with rst_n held and high");
+    endtask
+
     // Writes during and right after rst_n
     task automatic test_write_in_reset();
         logic [7:0] command_back;
@@ -1727,6 +1801,7 @@ module ocalyn_cse_tb;
             "resets": begin
                 load_case("basic");
                 test_first_access();
+                test_ring_release();
                 test_write_in_reset();
                 test_core_reset_traffic();
                 test_ring_reset_traffic();
