@@ -156,7 +156,7 @@ repair_design
 # a path 2 ns after placement had timed it, beyond any stage margin.
 estimate_parasitics -placement
 with_setup_controls {repair_timing -setup -setup_margin $cts_setup_target -skip_buffer_removal}
-repair_timing -hold -hold_margin $hold_margin -setup_margin $cts_setup_target
+repair_hold -hold_margin $hold_margin -setup_margin $cts_setup_target
 detailed_placement
 check_placement
 

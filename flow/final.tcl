@@ -21,7 +21,7 @@ if {[with_setup_controls {worst_slack -max -corner $slow}] < $final_setup_target
   global_route -start_incremental
   repair_design
   with_setup_controls {repair_timing -setup -setup_margin $final_setup_target -skip_buffer_removal}
-  repair_timing -hold -hold_margin $hold_margin -setup_margin $final_setup_target
+  repair_hold -hold_margin $hold_margin -setup_margin $final_setup_target
   detailed_placement
   global_route -end_incremental
   detailed_route \

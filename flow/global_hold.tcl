@@ -14,7 +14,7 @@ open_stage global_setup $timing_corners
 estimate_parasitics -global_routing
 price_clock_routes
 global_route -start_incremental
-repair_timing -hold -hold_margin $hold_margin -setup_margin $route_setup_target
+repair_hold -hold_margin $hold_margin -setup_margin $route_setup_target
 detailed_placement
 global_route -end_incremental
 

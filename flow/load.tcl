@@ -53,6 +53,14 @@ proc read_constraints {{sdc ""}} {
   set_dont_use $::kit_dont_use
 }
 
+# The delay cells pad hold and nothing else. They stay barred from synthesis
+# and every other repair, and are freed for each hold repair alone.
+proc repair_hold {args} {
+  unset_dont_use $::kit_delay_cells
+  repair_timing -hold {*}$args
+  set_dont_use $::kit_delay_cells
+}
+
 # Setup is reported in functional operation too, with the scan controls
 # held low as the constraints hold them there. The constraints are not read
 # again for this, since loads set after parasitics have been read are timed

@@ -92,7 +92,7 @@ detailed_placement
 # hold buffers, some 1.5 ns on a path, go in here on ideal clocks, so that
 # this stage times them rather than leaving them to the tree's stage.
 estimate_parasitics -placement
-repair_timing -hold -hold_margin $hold_margin -setup_margin $place_setup_target
+repair_hold -hold_margin $hold_margin -setup_margin $place_setup_target
 detailed_placement
 improve_placement
 check_placement
