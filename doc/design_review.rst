@@ -153,16 +153,17 @@ W2   low       With THRESH at 0x0100 a cell 12 dB above  Usage rule. THRESH is k
                of the replica.                           from release 1.3, 0x0400 before.          site cases at 0x0140.
 W3   low       The magnitude max + min/2 can be 11.8%    Accepted. The reference model makes the   partition bench, every case,
                high, more than the difference between    same choice bit for bit. Without noise    reports checked bit for bit.
-               the magnitudes of two bins midway         the bin choice leaves at most 8.5 kHz (a  Reference model test of the
-               between their centres. A cell at +12 kHz  cell at 6.5 kHz reported in the 15 kHz    search at +12 kHz in the +5
-               can report the +5 kHz bin, and the        bin). A cell at 6 dB was found in 100 of  kHz bin and at +6.5 kHz in the
-               derotation then leaves 7 kHz.             100 draws at 7 kHz and at 8.5 kHz of      +15 kHz bin.
-                                                         residual, phase margin 2.88 and 2.58
-                                                         (5th percentile). Co-sited sites at 0,
-                                                         -3 and -6 dB were all found at 7 kHz
+               the magnitudes of two bins midway         the bin choice leaves up to 9 kHz         Reference model test of the
+               between their centres. A cell at +12 kHz  (Ocalyn-CSE Design Specification,         search at +12 kHz in the +5
+               can report the +5 kHz bin, and the        Section 3.2). A cell at 6 dB was found    kHz bin and at +6.5 kHz in the
+               derotation then leaves 7 kHz.             in 100 of 100 draws at 7 kHz and at 8.5   +15 kHz bin. Model run
+                                                         kHz of residual, phase margin 2.88 and    residual_offset, the bin
+                                                         2.58 (5th percentile). Co-sited sites at  choice on clean cells.
+                                                         0, -3 and -6 dB were all found at 7 kHz
                                                          (300 sectors, 1.07). At 8.5 kHz 6 of 300
                                                          sectors, all at -6 dB, got a wrong PCI,
-                                                         which stays open.
+                                                         which stays open. The search at 9 kHz
+                                                         has not been measured.
 W4   high      A candidate lists every N_ID_2 detected   Fixed in release 1.1. The candidate word  reference model run
                within its 16-sample window at the peak   gives each entry's offset from the peak,  late_entries, 100 draws at each
                of the largest. An entry whose own peak   and an entry more than 2 samples from a   offset from -15 to +15 on one
@@ -484,4 +485,65 @@ T13  low       Found by a dry run of continuous          Open in the RTL. Equiva
                free input, ended with no answer after    select_written_out), so it waits for a
                377 s.                                    release with time to lay the top out
                                                          again.
+===  ========  ========================================  ========================================  ==============================
+
+8 Review of the Reset and Fetch Fixes
+=====================================
+
+Release 1.3.1 mends two faults at the interfaces and one in the flow. The RTL
+of both levels was then read for every other synchronizer or handshake that
+one domain's reset clears, and for every stream whose busy flag falls before
+its last word has left, with small benches of the reading's own for each
+candidate. No other fault of either kind was found. The findings are listed
+below.
+
+===  ========  ========================================  ========================================  ==============================
+ID   Severity  Failing case                              Fix or status                             Covered by
+===  ========  ========================================  ========================================  ==============================
+F1   high      Both resets low, then ring_rst_n          Fixed in release 1.3.1. Neither reset     partition and top benches, run
+               released while rst_n is held. A write     clears the two synchronizers that carry   test=resets: first frames at
+               whose command byte arrives at the third   one domain's reset into the other         ring edges 3 to 5, ring
+               ring edge returned ACK set with REJ and   (u_core_held and u_ring_running), since   released first and ring reset
+               RST clear, and the register file then     both clocks run through a reset's         alone, write and STATUS read
+               cleared it, because the ring domain's     minimum length.
+               view of the core reset (u_core_held) was
+               cleared by the ring reset to core
+               running. A STATUS read there came back
+               with its RST bit clear. The same held at
+               the partition's own ring ports.
+F2   medium    A second fetch_req 129 to 132 cycles      Fixed in release 1.3.1. A fetch_req is    partition bench, run
+               after the first, while words 124 to 127   judged by whether a fetch was streaming   test=fetch: second request at
+               were still in the queue's read pipeline,  in its own cycle, from the cycle after    t + 1 to t + 5 and t + 129 to
+               started a second fetch of 128 words,      the accepted request to the cycle of      t + 133
+               because fetching fell when the last       word 127.
+               address was issued.
+F3   medium    The flow barred the delay cells from      Fixed in release 1.3.1. Each hold repair  layouts of release 1.3.1, cell
+               every repair, hold repair included, so    frees the delay cells for its own length  counts in runs record
+               hold was padded with plain buffers only,  only.                                     release_1_3_1
+               against the kit view of the Ocalyn-CSE
+               Design Specification, Section 11.
+F4   low       Found by reading the RTL for other        Open. No data is at risk, since the       runs of the reading only
+               faults of these kinds. The queue judges   history keeps three sample periods in
+               a waiting candidate's expiry by an age    hand. Either the expiry is judged from
+               that lags the sample's dfe_valid by       the capture register, or the Ocalyn-CSE
+               three cycles, so a release in the three   Interface Specification, Section 4.4,
+               cycles around the take of sample p + 382  states the three cycles.
+               lets the copy start and the candidate is
+               kept rather than dropped.
+F5   low       Found by the same reading. After a        Open. After either reset ends every       runs of the reading only
+               commit or an odd number of snapshots, a   request, acknowledge and view is clear,
+               STATUS read at the start of a core reset  and the first frame is judged right
+               can return commit or snapshot pending     (F1).
+               for one ring cycle, since the ring end
+               of the handshake is cleared one ring
+               edge after the acknowledge is seen
+               cleared.
+F6   low       Found by the same reading. During a ring  Open.                                     runs of the reading only
+               reset after an odd number of snapshots,
+               the core's snapshot registers follow the
+               status inputs on every cycle, against
+               the rule that they change only when a
+               snapshot is taken. Nothing shows at a
+               port, since the ring copies are cleared
+               in the same reset.
 ===  ========  ========================================  ========================================  ==============================

@@ -96,10 +96,11 @@ since reset, modulo 2^24. The 6-bit value of each component is
 The raw 8-bit sample is written to the history, and the 6-bit sample enters
 the delay line once the correlator has finished with the previous sample. One
 sample can wait for it. A sample that arrives while another is already
-waiting is not taken: it gets no sample index, enters neither the history nor
-the delay line, and is counted in OVERRUNS. With CTRL[0] clear, samples are
-still taken and written to the history, but no correlation, report or
-candidate is made.
+waiting, outside the bound of Section 4.3, is not taken: it gets no sample
+index, enters neither the history nor the delay line, and is counted in
+OVERRUNS. With CTRL[0] clear, samples are still taken and written to the
+history, but no correlation, report or candidate is made. Every sample then
+enters the delay line at once, so none waits or overruns.
 
 4.2 Correlation
 ---------------
@@ -140,8 +141,10 @@ When any N_ID_2 is detected, one PSS report is issued for sample n, listing
 every N_ID_2 detected at n. Fields of undetected N_ID_2 are zero. The report
 leaves ``pss_valid`` exactly L_P cycles after the ``dfe_valid`` cycle of
 sample n, where L_P is 40 cycles with six lanes. A sample that had to wait
-for the correlator reports later by its wait. A new sample may arrive in the
-cycle in which the waiting one enters the delay line without an overrun.
+for the correlator reports later by its wait. A new sample whose
+``dfe_valid`` comes at most two cycles before the waiting one enters the
+delay line, which is L_P - 2 cycles before the waiting one's report, is
+taken without an overrun.
 
 The sector test of Section 4.4 adds entries to candidates only. A PSS report
 lists the N_ID_2 that passed the threshold test at its sample and no other.
@@ -184,9 +187,11 @@ the old values in one step and the new in another, so THRESH and
 SECTOR_RATIO are best changed with CTRL[0] clear.
 
 The PSS symbol of a candidate is samples p - 127 to p. Its SSS symbol is
-samples p - 127 + D to p + D, with D the SSS offset register. Once sample p + D
+samples p - 127 + D to p + D, with D the SSS offset register. A candidate
+uses the D in force when its copy starts. Once sample p + D
 has been taken, both symbols are copied from the history into a free queue
-slot. At most two candidates wait for their copy. A candidate is dropped and
+slot. At most two candidates wait for their copy, and a candidate stops
+waiting when its copy starts. A candidate is dropped and
 counted in CAND_DROPS when two are already waiting, or when its copy has not
 started by the time sample p + 382 is taken (its PSS start is then 509
 samples old). Samples must arrive at least 3 cycles apart while a copy runs,
@@ -194,8 +199,8 @@ because the copy's reads give way to history writes. On ``cand_release`` in
 cycle t, ``cand_valid`` is low in cycle t + 2 and the next full slot is
 presented from cycle t + 3. A ``fetch_req`` or ``cand_release`` in cycle
 t + 1 is ignored. When both arrive in one cycle the release wins, and a
-release during a fetch ends it. The first word follows ``fetch_req`` by 5
-cycles.
+release during a fetch ends it, and no word follows after cycle t + 1. The
+first word follows ``fetch_req`` by 5 cycles.
 
 4.5 Queue and fetch
 -------------------
@@ -206,8 +211,10 @@ The queue has two slots. The oldest full slot is presented with
 are the PSS symbol and words 64 to 127 the SSS symbol. Gaps between words may
 occur while a copy uses the queue memory. A slot may be fetched any number of
 times. ``cand_release`` frees the presented slot, after which the next full
-slot, if any, is presented. A ``fetch_req`` while a fetch is streaming, and a
-``cand_release`` while ``cand_valid`` is low, are ignored.
+slot, if any, is presented. A ``fetch_req`` while a fetch is streaming or
+while ``cand_valid`` is low, and a ``cand_release`` while ``cand_valid`` is
+low, are ignored. A fetch is streaming from the cycle after its
+``fetch_req`` to the cycle of its word 127.
 
 4.6 Gain control
 ----------------
@@ -219,7 +226,8 @@ block, with CTRL[1] set, the gain word steps down by one when
 P > 64 (AGC_TARGET + AGC_BAND), and up by one when
 P < 64 (AGC_TARGET - AGC_BAND), within 0 to 63. The new word appears on
 ``dfe_gain`` at most 8 cycles after the last sample of the block was taken.
-With CTRL[1] clear the gain word stays at GAIN_INIT.
+With CTRL[1] clear the gain word stays at GAIN_INIT. A commit and a block's
+gain step that fall within the same 8 cycles take effect in either order.
 
 5 Partition data formats
 ========================
@@ -331,8 +339,9 @@ age of a PSS report is counted from the partition's fixed latency L_P, so
 the rule holds for samples that did not wait for the correlator, which is
 every sample when they arrive 32 or more cycles apart.
 
-A PSS report that has not yet been offered on ``rpt_tdata`` is discarded when
-its age reaches 52 cycles, and so is one that is replaced by the next report
+A PSS report that has not been offered on ``rpt_tdata`` by the cycle in
+which its age is 52 is discarded, and so is one that is replaced by the next
+report
 of its channel before it was offered. Each discard is counted in PSS_LOST of
 its channel and marked by the lost bit of that channel's next PSS beat. A PSS
 beat that has been offered is never withdrawn. If it is taken later than 52
@@ -345,14 +354,18 @@ joins it. Each job is transformed once, at the timing of the lead's offset,
 and then searched once for each of its N_ID_2, in ascending order. Jobs
 follow each other in the order of their leads. One SSS beat leaves for each search. The winner of a search
 is the N_ID_1 with the largest metric, the lowest N_ID_1 on a tie. SSS
-reports wait in a queue of four. A report that finds four queued is dropped,
+reports wait in a queue of four behind the beat on offer. A report that
+finds four queued is dropped,
 even if one leaves in the same cycle, and is counted in SSS_DROPS and marked
 in the next SSS beat.
 
 With a channel's report enable (top CTRL[3:0]) clear, that channel's PSS
-reports are ignored and its candidates are released without a search. With
-the SSS enable (top CTRL[4]) clear, every candidate is released without a
-search.
+reports are ignored and its candidates are released without a search in
+their round-robin turn, so they can still be dropped and counted in
+CAND_DROPS. With the SSS enable (top CTRL[4]) clear, every candidate is
+released without a search. A change of the enables applies to candidates
+that the top takes after the commit. A candidate already taken is searched
+and reported.
 
 7 Configuration ring
 ====================
@@ -420,7 +433,8 @@ Addr     Name          Bits   Reset    Function
 
 The SSS offset D is limited to 128 to 380. A committed value outside that
 range is used as the nearer limit. Unlisted addresses read zero and ignore
-writes. STATUS is read without a handshake.
+writes. Bits outside a register's field, and COMMIT and SNAP, read 0. STATUS
+is read without a handshake. These rules hold for the top's registers too.
 
 7.3 Top registers
 -----------------
@@ -447,7 +461,10 @@ Addr     Name          Bits   Reset    Function
 
 Each domain has its own reset, asserted asynchronously and released
 synchronously. Each domain also takes the other domain's reset through a
-synchronizer, asserted and released synchronously. A register that the other
+synchronizer, asserted and released synchronously, which neither reset
+clears. When ``ring_rst_n`` is released while ``rst_n`` is held, the first
+frame that the node passes already returns RST set, a write in it is
+rejected and STATUS reads core in reset. A register that the other
 domain reads as data never changes asynchronously. The ring register file, the
 ring end of each handshake and the ring-side copies of the status registers
 are cleared on ``ring_clk`` edges, by either reset as the ring domain sees it

@@ -237,13 +237,12 @@ the partition. After synthesis the partition holds 741,299 um2 of cells and
 macros, against 738,677 um2 in release 1.2.2, and its utilization at the
 floorplan stage is 61.77%, within the 62.0% of the frozen outline.
 
-The magnitude approximation is up to 11.8% above the true magnitude. Midway
-between two bin centres the true magnitudes of the two bins differ by less
-than that, so a cell at +12 kHz can be reported in the +5 kHz bin rather than
-the +15 kHz bin. The top then derotates by 5 kHz and leaves 7 kHz of residual
-offset, more than the 5 kHz that the bins are spaced for. The reference model
-makes the same choice bit for bit, and the testbench expects it. The effect
-of that residual on the SSS search has not been measured.
+The magnitude approximation is up to 11.8% above the true magnitude. The
+true magnitudes of two neighbouring bins differ by less than that over much
+of the band between their centres, so a cell can be reported in a bin other
+than the nearest one, which leaves the residual offset of Section 3.2. The
+reference model makes the same choice bit for bit, and the testbench expects
+it.
 
 2.4 History and queue
 ---------------------
@@ -305,9 +304,14 @@ Unit                  Function
 3.2 Transform and derotation
 ----------------------------
 
-The bins lie 10 kHz apart, so removing the bin frequency of a candidate
-leaves at most 5 kHz of residual offset from a cell within 20 kHz of the
-carrier. The rotation is folded into the transform rather than applied to
+The bins lie 10 kHz apart, but the bin choice of the Ocalyn-CSE Interface
+Specification, Section 4.3, compares the approximate magnitudes of Section
+2.3. Removing the bin frequency of a candidate therefore leaves up to 9 kHz
+of residual offset from a clean cell within 20 kHz of the carrier, for a
+cell 1 kHz from a bin centre that is reported in the next bin beyond it
+(-6 kHz in the -15 kHz bin). Of clean cells at every 250 Hz from -20 to
++20 kHz, 64 phases and five amplitudes, 8.0% keep more than 5 kHz (model run
+residual_offset). The rotation is folded into the transform rather than applied to
 the samples. ``cse_fetch`` writes the raw samples at their bit-reversed
 points, and the transform works by decimation in time. The lower input of a
 butterfly in stage s (counted from 0) comes from samples 64 >> s later than
@@ -387,12 +391,24 @@ the channel is flat over the block. The pass ends within the SSS transform,
 and the estimate costs no cycles. Its 24 values of 24 bits are held in
 registers.
 
-The arithmetic of the estimate and the product is given below. Rounding is
-by floor unless stated, and each part (real and imaginary) is treated alike.
+The arithmetic of the fetch, the transform, the estimate and the product is
+given below. Rounding is by floor unless stated, and each part (real and
+imaginary) is treated alike.
 
 =======================  ====================================================
 Step                     Value
 =======================  ====================================================
+Fetch                    x = 64 s, with s the raw 8-bit sample, exact (16
+                         bits)
+Twiddle factor           w = (-j)^u (c_r - j s_r) at phase step
+                         i = 192 u + r (r below 192), with c_r and s_r the
+                         odd integers nearest to 1024 cos(2 pi r / 768) and
+                         1024 sin(2 pi r / 768), an even value rounding up
+                         (c_0 = 1025, s_0 = 1), 12 bits
+Butterfly product        q = b w / 1024, with b the lower input, the complex
+                         product exact before the division
+Butterfly outputs        (a + q) / 2 and (a - q) / 2, with a the upper input,
+                         limited to -32768 to +32767 (16 bits)
 Block sum                r_i,b = sum over the block of d_i(k) Y_pss(k), exact
                          (20 bits)
 Held sum                 R_i,b = r_i,b / 16, limited to 12 bits
@@ -630,11 +646,9 @@ every sample when samples arrive 32 cycles or more apart. A sample that waits
 reports later by its wait, while the top counts its age from L_P.
 
 When ``rpt_tready`` is held low, reports wait in the slots and queue of
-``cse_report``. A PSS report that has not yet been offered is discarded once
-it can no longer be taken in time. A beat that has been offered stays on the
-bus until it is taken, and is followed by a late notice beat if it was taken
-after cycle 52. The exact rules are given in the Ocalyn-CSE Interface
-Specification, Section 6.2.
+``cse_report``. Which PSS reports are then discarded, and when a late notice
+beat follows, is given in the Ocalyn-CSE Interface Specification, Section
+6.2.
 
 5 Memories
 ==========
@@ -687,7 +701,9 @@ Clock gates are ``sg13g2_slgcp_1`` behind ``cse_clock_gate``, with
 
 Each level synchronizes each reset into its own domain, with asynchronous
 assertion and synchronous release. Each domain also takes the other domain's
-reset through a synchronizer. Either reset, as seen in a domain, clears the
+reset through a synchronizer, which neither reset clears, so that each
+domain sees the other's reset as it stands from its own first cycle out of
+reset, whichever reset ends first. Either reset, as seen in a domain, clears the
 state that the crossings share in that domain, and it does so synchronously.
 In the ring domain this is the register file, the ring-side copies of the
 status registers and the ring end of each handshake. In the core domain it is
@@ -1069,7 +1085,9 @@ as placement built it, so that later stages change only its wires and
 clocks. Placement also repairs hold once, on ideal clocks, after its setup
 repair. A memory's data inputs hold for up to 0.91 ns at the slow corner,
 and without this their buffers, 1.57 ns on one path, came only after the
-tree, where placement's timing could not see them.
+tree, where placement's timing could not see them. Every hold repair, at
+placement, after the tree, at global route and on the extracted wires, may
+pad with the kit's delay cells, which no other repair may choose.
 
 The router keeps other wires further from clock wires than from signal
 wires. Clock nets therefore extract at about 0.8 of the layers' values on

@@ -615,7 +615,7 @@ def test_late_entry_found():
 
 def test_search_at_wrong_bin():
     # A cell at +12 kHz reported in the +5 kHz bin, and one at +6.5 kHz in
-    # the +15 kHz bin, the largest residual that the bin choice leaves
+    # the +15 kHz bin, 7 and 8.5 kHz of residual
     rng = np.random.default_rng(12)
     for frequency, bin_index in ((12e3, 2), (6.5e3, 3)):
         for pci in (5, 301, 700, 1006):
