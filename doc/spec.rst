@@ -1119,27 +1119,35 @@ height), 0.17 ns after the clock tree and at global route, and 0.01 ns after
 detailed routing. Repairing to the margins instead gained the partition 0.08
 ns of sign-off slack and cost the top up to 0.19 ns, with its excess moving
 by up to 0.33 ns between layouts (run record *Stage Margins Against Sign-off
-Set Again*). Each margin below is the largest excess over the layouts of
-that record that passed sign-off, against sign-off on the kit's
-standard-cell Liberty, plus 0.05 ns. The top's placement and clock-tree
-stages time its long wires on the placement estimate, and their margins are
-large for that reason.
+Set Again*). Each margin below is the largest excess over the layouts that
+passed sign-off, against sign-off on the kit's standard-cell Liberty, plus
+0.05 ns. Since hold repair pads with the kit's delay cells, the margins
+are taken over the layouts of that flow (runs record release_1_3_1), and a
+margin of the earlier layouts stands where it was larger. After placement,
+hold repair turns the DFE pins' input buffers into delay cells of some 0.64
+ns, which the partition's placement and clock-tree margins carry. The top's
+placement and clock-tree stages time its long wires on the placement
+estimate, and the global-route stage's repairs can lengthen the fan-out of
+the tone memories' bank select into a chain of buffers, so their margins
+are large.
 
 =================  ==================  ==================
 Stage              Partition, margin   Top, margin and
                    and excess          excess
 =================  ==================  ==================
-Placement          0.44, 0.292 ns      0.83, 0.726 ns
-Clock tree         0.25, 0.068 ns      0.62, 0.401 ns
-Global route       0.10, 0.012 ns      0.18, 0.070 ns
-Detailed route     0.06, 0.005 ns      0.07, 0.027 ns
+Placement          0.77, 0.716 ns      1.61, 1.553 ns
+Clock tree         0.32, 0.266 ns      1.32, 1.267 ns
+Global route       0.15, 0.095 ns      0.18, 0.070 ns
+Detailed route     0.07, 0.014 ns      0.07, 0.027 ns
 =================  ==================  ==================
 
-The excess in the table is that of the released layouts, which were laid
-out after the margins were set. No endpoint that met a margin failed at
-sign-off. On a layout of release 1.0's RTL through the same flow the top's
-tone-memory data inputs exceeded the placement and clock-tree margins, so
-those two margins do not yet hold for every design.
+The excess in the table is the largest over the layouts that set each
+margin. A layout of release 1.3's RTL through the same flow, which set none
+of the top's margins, stayed within every margin of the top, with no
+endpoint that met a margin failing at sign-off, although its own sign-off
+missed setup by 0.046 ns and the slew limit at one tone-memory address pin,
+which a delay cell drove. The margins therefore follow this design's
+layouts and do not yet hold for every design.
 
 The hand-off timing model of the top and flat timing of both netlists differ
 in two ways that can only lower the model's slack. The model's port budgets

@@ -96,9 +96,11 @@ set hold_margin         0.10
 # ------------------------------------------------------------------------------
 # An endpoint that passes a stage with the stage's margin must not fail at
 # sign-off. Each margin is the largest excess of stage slack over sign-off
-# slack measured at this level, plus 0.05 ns (runs record
-# layout_stage_margins). Repair aims for the kit's targets instead.
-set place_setup_margin  0.44
-set cts_setup_margin    0.25
-set route_setup_margin  0.10
-set final_setup_margin  0.06
+# slack measured at this level, plus 0.05 ns (runs records
+# layout_stage_margins and release_1_3_1). Hold repair after placement turns
+# the DFE pins' input buffers into delay cells, which the placement and
+# clock-tree margins carry. Repair aims for the kit's targets instead.
+set place_setup_margin  0.77
+set cts_setup_margin    0.32
+set route_setup_margin  0.15
+set final_setup_margin  0.07

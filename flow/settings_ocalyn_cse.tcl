@@ -172,11 +172,13 @@ set hold_margin         0.10
 # ------------------------------------------------------------------------------
 # An endpoint that passes a stage with the stage's margin must not fail at
 # sign-off. Each margin is the largest excess of stage slack over sign-off
-# slack measured at this level, plus 0.05 ns (runs record
-# layout_stage_margins). The top's placement and clock-tree stages time its
-# long wires on the placement estimate, hence their large margins. Repair
-# aims for the targets above and the kit's.
-set place_setup_margin  0.83
-set cts_setup_margin    0.62
+# slack measured at this level, plus 0.05 ns (runs records
+# layout_stage_margins and release_1_3_1). The top's placement and
+# clock-tree stages time its long wires on the placement estimate, and the
+# global-route stage's repairs can lengthen a select's fan-out into a chain
+# of buffers, hence their large margins. Repair aims for the targets above
+# and the kit's.
+set place_setup_margin  1.61
+set cts_setup_margin    1.32
 set route_setup_margin  0.18
 set final_setup_margin  0.07

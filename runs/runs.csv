@@ -111,3 +111,7 @@ layout_1_3,ocalyn_cse,final,0.252,0.000,0.068,1210,0,723211,42288,sign-off timin
 select_written_out,ocalyn_cse,global_setup,,,,9366,,,,RTL of 73bc02e with the entry-offset select written out (code 3 reads offset 0); global route stopped with congestion (GRT-0116) at the west end of the band between tone memories 2 and 3, up to 160% near (2448, 1786) um; not kept
 release_1_3,cse_channel,final,0.348,0.000,0.069,,0,770264,47040,make signoff from a clean clone of 73bc02e (release 1.3); SIGNOFF PASS; sign-off setup +0.397 hold +0.067; every stage within its margin (0.351 0.177 0.013 0.004); delay 500 of 500; capacitance 56.8%; --release SIGNOFF PASS
 release_1_3,ocalyn_cse,final,0.252,0.000,0.068,,0,723211,42288,SIGNOFF PASS; sign-off setup +0.217 hold +0.064; flat timing setup +0.157 hold +0.046; every stage within its margin (0.669 0.256 0.039 0.065); delay 500 of 500; capacitance 52.1%; --release SIGNOFF PASS; make handoff failed on one model port by 0.1 ps
+layout_1_3_1,cse_channel,final,0.258,0.000,0.084,,0,765657,46566,RTL of 29d64eb with hold repair padding with delay cells; sign-off setup +0.297 hold +0.078; 110 cells named by hold repair (78 delay cells) against 429 in release 1.3; stage excess 0.716 0.083 0.095 0.014 against margins set again to 0.77 0.32 0.15 0.07; delay 499 of 500; capacitance 60.3%
+layout_1_3_1,ocalyn_cse,final,0.191,0.000,0.034,,0,712939,41273,sign-off setup +0.193 hold +0.037; 499 cells named by hold repair (200 delay cells) against 740 in release 1.3; stage excess 1.553 1.267 0.018 0.009 against margins 1.61 1.32 0.18 0.07 (placement and clock tree set again on this layout); delay 488 of 500; capacitance 51.5%
+flow_1_3_1_on_rtl_1_3,cse_channel,final,0.312,0.000,0.071,,0,767613,46735,release 1.3 RTL through the flow of 995298d (held out for the margins); sign-off setup +0.390 hold +0.068; stage excess 0.681 0.266 0.015 0.005, which set the partition's clock-tree margin
+flow_1_3_1_on_rtl_1_3,ocalyn_cse,final,-0.104,-0.182,0.110,,0,726952,42667,release 1.3 RTL through the flow of 995298d; sign-off setup -0.046 (u_fft butterfly sum to upper_real_out with 0.21 ns of clock skew) and slew 1.111 ns against 0.595 at a tone memory's A_ADDR[0]; every stage excess within the margins set on layout_1_3_1 (1.324 1.295 0.104 0.004), no endpoint that met a margin failed; not kept
