@@ -252,8 +252,9 @@ proc clock_root {net} {
   }
 }
 
-# Scan data inputs and the sink that a net reaches, through the buffers and
-# inverter pairs that repair puts on the chain, with the polarity there
+# Scan data inputs and the sink that a net reaches, through the buffers,
+# delay cells and inverter pairs that repair puts on the chain, with the
+# polarity there
 proc chain_loads {net sink {inverted 0}} {
   set found {}
   foreach iterm [$net getITerms] {
@@ -267,7 +268,8 @@ proc chain_loads {net sink {inverted 0}} {
       lappend found [list flop $inst $inverted]
     } elseif {$sink eq [list pin [$inst getName] $pin]} {
       lappend found [list sink $inst $inverted]
-    } elseif {[string match $::buffer_masters $master] || [string match $::inverter_masters $master]} {
+    } elseif {[string match $::buffer_masters $master] || [string match $::inverter_masters $master]
+              || $master in $::kit_delay_cells} {
       set polarity [expr {$inverted ^ [string match $::inverter_masters $master]}]
       foreach output [$inst getITerms] {
         if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
