@@ -341,9 +341,8 @@ every sample when they arrive 32 or more cycles apart.
 
 A PSS report that has not been offered on ``rpt_tdata`` by the cycle in
 which its age is 52 is discarded, and so is one that is replaced by the next
-report
-of its channel before it was offered. Each discard is counted in PSS_LOST of
-its channel and marked by the lost bit of that channel's next PSS beat. A PSS
+report of its channel before it was offered. Each discard is counted in
+PSS_LOST of its channel and marked by the lost bit of that channel's next PSS beat. A PSS
 beat that has been offered is never withdrawn. If it is taken later than 52
 cycles after its sample, a late notice beat follows it.
 
@@ -355,9 +354,8 @@ and then searched once for each of its N_ID_2, in ascending order. Jobs
 follow each other in the order of their leads. One SSS beat leaves for each search. The winner of a search
 is the N_ID_1 with the largest metric, the lowest N_ID_1 on a tie. SSS
 reports wait in a queue of four behind the beat on offer. A report that
-finds four queued is dropped,
-even if one leaves in the same cycle, and is counted in SSS_DROPS and marked
-in the next SSS beat.
+finds four queued is dropped, even if one leaves in the same cycle, and is
+counted in SSS_DROPS and marked in the next SSS beat.
 
 With a channel's report enable (top CTRL[3:0]) clear, that channel's PSS
 reports are ignored and its candidates are released without a search in

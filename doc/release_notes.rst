@@ -6,7 +6,70 @@
 Ocalyn-CSE Release Notes
 ==============================
 
-1 Release 1.3
+1 Release 1.3.1
+===============
+
+Release 1.3.1 mends two faults at the interfaces and one in the flow
+(Ocalyn-CSE Design Review, Section 8, F1 to F3). It adds no function.
+
+* Ring node. Neither reset clears the synchronizers that carry one domain's
+  reset into the other. With both resets low and ``ring_rst_n`` released
+  first, the first frame at the third ring edge returns RST set and a write
+  in it is rejected, and STATUS reads core in reset, at the top's node 0 and
+  at a partition's own ring ports. Up to release 1.3 such a write came back
+  accepted and was then cleared. After ``ring_rst_n`` alone, with the core
+  running, the first frame is accepted as before.
+* Queue. A ``fetch_req`` from the cycle after an accepted request to the
+  cycle of its word 127 is ignored (Ocalyn-CSE Interface Specification,
+  Section 4.5). Up to release 1.3 a request while words 124 to 127 were on
+  ``fetch_data`` started a second fetch of 128 words. The top never sends
+  one there.
+* Flow. Every hold repair may pad with the kit's delay cells, which
+  synthesis and every other repair still may not choose. The cells that
+  hold repair added fell from 429 to 110 in the partition (78 delay cells)
+  and from 740 to 499 at the top (200 delay cells).
+* The stage margins were set again on the layouts of that flow (Ocalyn-CSE
+  Design Specification, Section 11): 0.77, 0.32, 0.15 and 0.07 ns at the
+  partition's placement, clock tree, global route and detailed route, and
+  1.61, 1.32, 0.18 and 0.07 ns at the top's.
+* The specifications give the overrun boundary of the design, the residual
+  offset that the bin choice leaves (up to 9 kHz, model run
+  residual_offset), the arithmetic of the transform, and twelve rules of
+  the interface that were left open.
+
+Two weaknesses come with the new flow. The delay
+correlation holds 499 and 488 of the 500 worst paths within 5%, against 500
+at both levels, and stands in ``signoff/pending``. Release 1.3's RTL
+through the same flow missed the top's sign-off by 0.046 ns of setup and at
+the slew limit of one tone-memory address pin, which a delay cell drove, so
+the flow closes this design but has not been shown on others.
+
+Release 1.3.1 is commit 9ed39d3, and its release run is runs record
+release_1_3_1. One ``make signoff`` from a clean clone with an empty
+``build/`` and an empty HOME exited with 0 after 59 minutes and gave
+SIGNOFF PASS at both levels (31 checks passed), with every recorded figure
+within 2%, the kit's extra DRC rules and the project's own checks passed
+(flat timing +0.130 and +0.036 ns) and every stage's excess within its
+margin. ``signoff run --release`` gave SIGNOFF PASS at both levels, and
+``make handoff`` passed every check and wrote its manifest. Commit b935a11
+makes the floorplan check of continuous integration follow a scan chain
+through a delay cell, and a dry run of continuous integration on it
+passed in 28 minutes. The release's figures against release 1.3 are
+given below.
+
+=================================  ===============  ===============  ===============  ===============
+Figure                             cse_channel      cse_channel      ocalyn_cse       ocalyn_cse
+                                   1.3              1.3.1            1.3              1.3.1
+=================================  ===============  ===============  ===============  ===============
+Placed cells                       47,040           46,566           42,288           41,273
+Cell area                          770,264 µm²      765,657 µm²      723,211 µm²      712,939 µm²
+Setup slack, sign-off              +0.397 ns        +0.297 ns        +0.217 ns        +0.193 ns
+Hold slack, sign-off               +0.067 ns        +0.078 ns        +0.064 ns        +0.037 ns
+Power, typical                     60.7 mW          59.5 mW          303.2 mW         298.2 mW
+Static IR drop                     0.127%           0.107%           0.170%           0.168%
+=================================  ===============  ===============  ===============  ===============
+
+2 Release 1.3
 =============
 
 Release 1.3 changes the function of both levels. It answers review findings
@@ -81,7 +144,7 @@ Power, typical                     61.3 mW          60.7 mW          303.6 mW   
 Static IR drop                     0.096%           0.127%           0.163%           0.170%
 =================================  ===============  ===============  ===============  ===============
 
-2 Release 1.2.2
+3 Release 1.2.2
 ===============
 
 Release 1.2.2 is commit b446c35, and its release run is runs record
@@ -140,7 +203,7 @@ hold slack. A layout of release 1.0's RTL through the same flow did not
 keep the top's placement and clock-tree margins (runs record
 layout_stage_margins, Section 5).
 
-3 Release 1.2.1
+4 Release 1.2.1
 ===============
 
 Release 1.2.1 is commit 9039c04, and its release run is runs record
@@ -195,7 +258,7 @@ Worst paths within 5% in delay     500 of 500       500 of 500
 Flat timing of both netlists gave +0.116 ns of setup slack and +0.033 ns of
 hold slack.
 
-4 Release 1.2
+5 Release 1.2
 =============
 
 Release 1.2 is commit 80cadfc, and its release run is runs record
@@ -262,7 +325,7 @@ release 1.2.1 traced to the cell library and the extraction. The partition
 sign-off excerpt is runs record signoff_cse_channel_1_2, and the top's is
 signoff_ocalyn_cse_1_2.
 
-5 Release 1.1
+6 Release 1.1
 =============
 
 Release 1.1 is commit d220c1b, and its release run is runs record
@@ -324,7 +387,7 @@ Flat timing of both netlists gave +0.170 ns of setup slack and +0.074 ns of
 hold slack. The partition sign-off excerpt is runs record
 signoff_cse_channel_1_1, and the top's is signoff_ocalyn_cse_1_1.
 
-6 Release 1.0
+7 Release 1.0
 =============
 
 Release 1.0 is commit aa92d45, and its release run is runs record

@@ -311,8 +311,8 @@ of residual offset from a clean cell within 20 kHz of the carrier, for a
 cell 1 kHz from a bin centre that is reported in the next bin beyond it
 (-6 kHz in the -15 kHz bin). Of clean cells at every 250 Hz from -20 to
 +20 kHz, 64 phases and five amplitudes, 8.0% keep more than 5 kHz (model run
-residual_offset). The rotation is folded into the transform rather than applied to
-the samples. ``cse_fetch`` writes the raw samples at their bit-reversed
+residual_offset). The rotation is folded into the transform rather than
+applied to the samples. ``cse_fetch`` writes the raw samples at their bit-reversed
 points, and the transform works by decimation in time. The lower input of a
 butterfly in stage s (counted from 0) comes from samples 64 >> s later than
 its upper input, so stage s multiplies its twiddle by E^(64 >> s), with
@@ -1123,9 +1123,10 @@ Set Again*). Each margin below is the largest excess over the layouts that
 passed sign-off, against sign-off on the kit's standard-cell Liberty, plus
 0.05 ns. Since hold repair pads with the kit's delay cells, the margins
 are taken over the layouts of that flow (runs record release_1_3_1), and a
-margin of the earlier layouts stands where it was larger. After placement,
-hold repair turns the DFE pins' input buffers into delay cells of some 0.64
-ns, which the partition's placement and clock-tree margins carry. The top's
+margin of the earlier layouts stands where it was larger. Behind the clock
+tree, hold repair turns the DFE pins' input buffers into delay cells of
+some 0.64 ns, which the partition's placement and clock-tree margins
+carry. The top's
 placement and clock-tree stages time its long wires on the placement
 estimate, and the global-route stage's repairs can lengthen the fan-out of
 the tone memories' bank select into a chain of buffers, so their margins

@@ -115,3 +115,5 @@ layout_1_3_1,cse_channel,final,0.258,0.000,0.084,,0,765657,46566,RTL of 29d64eb 
 layout_1_3_1,ocalyn_cse,final,0.191,0.000,0.034,,0,712939,41273,sign-off setup +0.193 hold +0.037; 499 cells named by hold repair (200 delay cells) against 740 in release 1.3; stage excess 1.553 1.267 0.018 0.009 against margins 1.61 1.32 0.18 0.07 (placement and clock tree set again on this layout); delay 488 of 500; capacitance 51.5%
 flow_1_3_1_on_rtl_1_3,cse_channel,final,0.312,0.000,0.071,,0,767613,46735,release 1.3 RTL through the flow of 995298d (held out for the margins); sign-off setup +0.390 hold +0.068; stage excess 0.681 0.266 0.015 0.005, which set the partition's clock-tree margin
 flow_1_3_1_on_rtl_1_3,ocalyn_cse,final,-0.104,-0.182,0.110,,0,726952,42667,release 1.3 RTL through the flow of 995298d; sign-off setup -0.046 (u_fft butterfly sum to upper_real_out with 0.21 ns of clock skew) and slew 1.111 ns against 0.595 at a tone memory's A_ADDR[0]; every stage excess within the margins set on layout_1_3_1 (1.324 1.295 0.104 0.004), no endpoint that met a margin failed; not kept
+release_1_3_1,cse_channel,final,0.258,0.000,0.084,,0,765657,46566,make signoff from a clean clone of 9ed39d3 (release 1.3.1); SIGNOFF PASS with the record within 2%; sign-off setup +0.297 hold +0.078; every stage within its margin (0.716 0.083 0.095 0.014); delay 499 of 500; capacitance 60.3%; --release SIGNOFF PASS
+release_1_3_1,ocalyn_cse,final,0.191,0.000,0.034,,0,712939,41273,SIGNOFF PASS; sign-off setup +0.193 hold +0.037; flat timing setup +0.130 hold +0.036; every stage within its margin (1.553 1.267 0.018 0.009); delay 488 of 500; capacitance 51.5%; --release SIGNOFF PASS; make handoff passed (model -0.180 to +0.006 ns of flat timing)
