@@ -4,17 +4,17 @@
 
 # Fitted to the nominal extraction of both levels. Do not edit: rerun make
 # rc-fit.
-#   cse_channel   4975 register clock pins, 1054 clock nets
-#   ocalyn_cse    3979 register clock pins,  696 clock nets
+#   cse_channel   4792 register clock pins,  739 clock nets
+#   ocalyn_cse    5186 register clock pins,  960 clock nets
 
 # Median ratio of extracted to estimated clock arrival at the registers on
 # global routes, for each level, since the top's tree is deeper and holds
 # the long trunks to the partitions.
 set clock_route_scales {
-  cse_channel  0.9277
-  ocalyn_cse   0.9310
+  cse_channel  0.9546
+  ocalyn_cse   0.8854
 }
 
 # Ratio of extracted to estimated clock wire capacitance on global routes,
 # which scales the clock wire value of placement.
-set clock_wire_scale 0.8004
+set clock_wire_scale 0.7962
