@@ -1102,10 +1102,18 @@ writes these values into their own table.
 =====================================  ==========
 Clock value                            Fitted
 =====================================  ==========
-Arrival ratio, partition               0.928
-Arrival ratio, top                     0.931
-Wire capacitance ratio, placement      0.800
+Arrival ratio, partition               0.955
+Arrival ratio, top                     0.885
+Wire capacitance ratio, placement      0.796
 =====================================  ==========
+
+The values are fitted on the layouts of the release before, because the
+derate moves the repairs and so the layouts that it times. On the layouts
+of release 1.3.2 they give a median ratio of estimated to extracted clock
+arrival of 1.007 at the partition and 1.000 at the top. A layout of release
+1.3's RTL through the same flow gave 1.014 and 0.955, so the top's ratio
+holds to about 5% from one layout to the next (runs record
+release_1_3_2).
 
 Each stage repairs setup to a target slack and is judged by a margin. A
 stage's margin covers the largest amount by which an endpoint's slack at
@@ -1143,12 +1151,15 @@ Detailed route     0.07, 0.014 ns      0.07, 0.027 ns
 =================  ==================  ==================
 
 The excess in the table is the largest over the layouts that set each
-margin. A layout of release 1.3's RTL through the same flow, which set none
-of the top's margins, stayed within every margin of the top, with no
-endpoint that met a margin failing at sign-off, although its own sign-off
-missed setup by 0.046 ns and the slew limit at one tone-memory address pin,
-which a delay cell drove. The margins therefore follow this design's
-layouts and do not yet hold for every design.
+margin, which were timed with the clock values of release 1.3.1. With the
+clock values above, the largest excess on the layouts of release 1.3.2 is
+0.717, 0.077, 0.035 and 0.011 ns at the partition and 0.919, 0.453, 0.053
+and 0.004 ns at the top, and on a layout of release 1.3's RTL through the
+same flow 0.683, 0.268, 0.008 and 0.004 ns and 0.736, 0.495, 0.139 and
+0.017 ns (runs record release_1_3_2). No endpoint that met a margin failed
+at sign-off on either. Both levels of release 1.3's RTL passed sign-off's
+timing checks, the only checks run on them. The margins follow this
+design's layouts and have not been shown on another design.
 
 The hand-off timing model of the top and flat timing of both netlists differ
 in two ways that can only lower the model's slack. The model's port budgets

@@ -117,3 +117,7 @@ flow_1_3_1_on_rtl_1_3,cse_channel,final,0.312,0.000,0.071,,0,767613,46735,releas
 flow_1_3_1_on_rtl_1_3,ocalyn_cse,final,-0.104,-0.182,0.110,,0,726952,42667,release 1.3 RTL through the flow of 995298d; sign-off setup -0.046 (u_fft butterfly sum to upper_real_out with 0.21 ns of clock skew) and slew 1.111 ns against 0.595 at a tone memory's A_ADDR[0]; every stage excess within the margins set on layout_1_3_1 (1.324 1.295 0.104 0.004), no endpoint that met a margin failed; not kept
 release_1_3_1,cse_channel,final,0.258,0.000,0.084,,0,765657,46566,make signoff from a clean clone of 9ed39d3 (release 1.3.1); SIGNOFF PASS with the record within 2%; sign-off setup +0.297 hold +0.078; every stage within its margin (0.716 0.083 0.095 0.014); delay 499 of 500; capacitance 60.3%; --release SIGNOFF PASS
 release_1_3_1,ocalyn_cse,final,0.191,0.000,0.034,,0,712939,41273,SIGNOFF PASS; sign-off setup +0.193 hold +0.037; flat timing setup +0.130 hold +0.036; every stage within its margin (1.553 1.267 0.018 0.009); delay 488 of 500; capacitance 51.5%; --release SIGNOFF PASS; make handoff passed (model -0.180 to +0.006 ns of flat timing)
+layout_1_3_2,cse_channel,final,0.322,0.000,0.081,,0,765653,46565,RTL of 29d64eb with the clock values fitted again on the release 1.3.1 layouts (db21e36); sign-off timing setup +0.357 hold +0.074; 110 cells named by hold repair (78 delay cells); stage excess 0.717 0.077 0.035 0.011 within margins 0.77 0.32 0.15 0.07; delay 500 of 500; clock median 1.007; capacitance 60.6%
+layout_1_3_2,ocalyn_cse,final,0.269,0.000,0.032,,0,695714,39683,sign-off timing setup +0.305 hold +0.035; 395 cells named by hold repair (116 delay cells) against 499; stage excess 0.919 0.453 0.053 0.004 within margins 1.61 1.32 0.18 0.07; delay 500 of 500 (488 before); clock median 1.000 (1.052 before); capacitance 51.6%
+flow_1_3_2_on_rtl_1_3,cse_channel,final,0.369,0.000,0.064,,0,767705,46736,release 1.3 RTL through the flow and clock values of db21e36 (held out); sign-off timing checks only: setup +0.419 hold +0.071; stage excess 0.683 0.268 0.008 0.004; delay 500 of 500; clock median 1.014; not kept
+flow_1_3_2_on_rtl_1_3,ocalyn_cse,final,0.197,0.000,0.022,,0,711087,41001,sign-off timing checks only: setup +0.247 hold +0.027 and every electrical limit met (the 1.3.1 clock values had failed setup by 0.046 and one slew); stage excess 0.736 0.495 0.139 0.017; delay 499 of 500 (u_fetch.write_enable to a tone memory's A_DIN[27] 6.1% late, clock median 0.955); not kept
