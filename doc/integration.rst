@@ -15,9 +15,9 @@ Its west edge is turned toward the digital front end (DFE), and it reports to
 the scanner's processor over AXI4-Stream from its east edge. The outline was
 fixed at RTL freeze and is given below as the sign-off of the release run
 of release 1.2 at commit 80cadfc (run release_1_2) measured it. Release
-1.3.1 (commit 9ed39d3, run release_1_3_1) keeps the outlines, and the cell
-counts, timing, power and drop figures in these notes come from its
-sign-off.
+1.3.2 (commit 8d9129d, run release_1_3_2) keeps the outlines, and the cell
+counts, timing, clock, power and drop figures in these notes come from its
+release run.
 
 ===================  ================================  ==================
 Item                 Value                             Run
@@ -26,7 +26,7 @@ Block outline        2,936.64 x 2,351.16 µm,           release_1_2
                      6.905 mm², aspect ratio 1.25
 Partition outline    2,355.84 x 567.00 µm, four        release_1_2
                      stacked on the west edge
-Placed cells         41,273 in the top, 46,566 in      release_1_3_1
+Placed cells         39,683 in the top, 46,565 in      release_1_3_2
                      each partition
 ===================  ================================  ==================
 
@@ -128,17 +128,17 @@ rule does not apply between them.
 The specification's limit of 3% static IR drop per rail is shared as 2.0% in
 a partition and 1.0% at the top. The drops measured by sign-off, from the
 block's supply pins to every cell with ideal supplies at the pins, are given
-below. Together they use 0.28% of the rail, so the chip grid may drop up to
-2.72% (32 mV) between its supply and the block's pins while every cell stays
+below. Together they use 0.27% of the rail, so the chip grid may drop up to
+2.73% (32 mV) between its supply and the block's pins while every cell stays
 within 3%.
 
 ===================  ================  =======  ==========================
 Figure               Value             Limit    Run
 ===================  ================  =======  ==========================
-Drop in a partition  0.107% (1.3 mV)   2.0%     release_1_3_1, sign-off
-Drop at the top      0.168% (2.0 mV)   1.0%     release_1_3_1, sign-off
-Both levels          0.275% (3.3 mV)   3%
-Power, typical       298.2 mW          none     release_1_3_1, sign-off,
+Drop in a partition  0.107% (1.3 mV)   2.0%     release_1_3_2, sign-off
+Drop at the top      0.161% (1.9 mV)   1.0%     release_1_3_2, sign-off
+Both levels          0.268% (3.2 mV)   3%
+Power, typical       296.3 mW          none     release_1_3_2, sign-off,
                                                 its own workload
 ===================  ================  =======  ==========================
 
@@ -150,34 +150,28 @@ scan shift mode both clocks run at 25 MHz. ``scan_en`` and ``test_mode`` must
 be held low in functional mode.
 
 Each clock has a tree of its own inside the block. The insertion delay from
-the clock pin to the registers is given below as the mean arrival over the
-block's registers, with the spread of the registers on the block's ports.
-The typical corner is timed by sign-off only.
+the clock pin to the registers is given below as the mean arrival at the
+registers on the block's ports, from the top's sign-off, with the range of
+the means of the port and boundary register groups in flat timing of both
+netlists, both in the release run of release 1.3.2 (run release_1_3_2). The
+typical corner is timed by sign-off only.
 
 =========  ===============  ============  ==================
-Clock      Corner           Mean arrival  Port registers
+Clock      Corner           Mean arrival  Register groups
 =========  ===============  ============  ==================
-``clk``    slow_1p08V_125C  2.337 ns      2.301 to 2.388 ns
-``clk``    typ_1p20V_25C    1.448 ns
-``clk``    fast_1p32V_m40C  0.942 ns      0.933 to 0.984 ns
-ring_clk   slow_1p08V_125C  1.323 ns      1.319 to 1.343 ns
-ring_clk   typ_1p20V_25C    0.827 ns
-ring_clk   fast_1p32V_m40C  0.551 ns      0.550 to 0.568 ns
+``clk``    slow_1p08V_125C  2.485 ns      2.440 to 2.517 ns
+``clk``    typ_1p20V_25C    1.551 ns
+``clk``    fast_1p32V_m40C  1.024 ns      1.010 to 1.032 ns
+ring_clk   slow_1p08V_125C  1.320 ns      1.305 to 1.334 ns
+ring_clk   typ_1p20V_25C    0.828 ns
+ring_clk   fast_1p32V_m40C  0.554 ns      0.549 to 0.558 ns
 =========  ===============  ============  ==================
 
-The mean arrivals are those of the top's sign-off and the port registers'
-range is that of flat timing of both netlists, both in the release run at
-commit b446c35 (release 1.2.2). In the release run of release 1.3.1 at
-commit 9ed39d3 the top's sign-off gives a mean ``clk`` arrival of 2.324 ns
-at the port registers at the slow corner, and flat timing puts the means of
-the port and boundary register groups at 2.320 to 2.392 ns (``clk``) and
-1.223 to 1.277 ns (``ring_clk``) at the slow corner, and at 0.942 to 0.981
-ns and 0.501 to 0.546 ns at the fast corner. The other figures of the table
-were not measured again. At the slow corner the top's sign-off, which times
-the partitions through their views, puts the registers on the block's
-ports within 0.045 ns of the mean arrival, and the clock report gives a
-skew of 0.140 ns over all of the top's registers (0.132 ns between the 1st
-and 99th percentiles). The port budgets count from the mean arrival,
+At the slow corner the top's sign-off, which times the partitions through
+their views, puts the registers on the block's ports within 0.066 ns of the
+mean arrival, and the clock report gives a mean ``clk`` arrival of 2.629 ns
+over all of the top's registers with a skew of 0.144 ns (0.105 ns between
+the 1st and 99th percentiles). The port budgets count from the mean arrival,
 not from the clock pin. The chip's clock tree should therefore deliver
 ``clk`` to the DFE and to the report receiver one mean insertion delay after
 it reaches the block's ``clk`` pin. A clock that reaches the DFE or the
@@ -364,10 +358,10 @@ marker. Fill on TopMetal2 between the block's straps keeps the TM2.bR
 spacing wherever a fill shape is wider than 5 µm.
 
 Fill adds coupling capacitance to every signal wire, which the sign-off
-timing did not include. The block's smallest slack is +0.193 ns for setup at
-the slow corner and +0.037 ns for hold at the fast corner, both at the top
-(release run at commit 9ed39d3). In a partition they are +0.297 ns and
-+0.078 ns. Flat timing of both netlists gives +0.130 ns and +0.036 ns.
+timing did not include. The block's smallest slack is +0.305 ns for setup at
+the slow corner and +0.035 ns for hold at the fast corner, both at the top
+(release run at commit 8d9129d). In a partition they are +0.357 ns and
++0.074 ns. Flat timing of both netlists gives +0.304 ns and +0.035 ns.
 After fill the block must be
 extracted again with its fill and timed at both corners.
 

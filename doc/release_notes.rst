@@ -6,7 +6,57 @@
 Ocalyn-CSE Release Notes
 ==============================
 
-1 Release 1.3.1
+1 Release 1.3.2
+===============
+
+Release 1.3.2 has the RTL of release 1.3.1 and lays both levels out again
+with the clock values fitted anew. It adds no function and mends no fault
+of the design.
+
+* The flow times the clock tree on global routes by a ratio of extracted
+  to estimated clock arrival, fitted for each level. Fitted again on the
+  layouts of release 1.3.1, it is 0.955 at the partition and 0.885 at the
+  top, against 0.928 and 0.931 (Ocalyn-CSE Design Specification, Section
+  11). The delay correlation holds all of the 500 worst paths within 5% at
+  both levels again, against 499 and 488 in release 1.3.1.
+* The top's lower clock estimate leaves fewer repairs at global route, and
+  its layout has 39,683 placed cells, 395 of them named by hold repair
+  (116 delay cells), against 41,273 and 499 (200). The partition's layout
+  keeps 110 hold cells (78 delay cells).
+* The stage margins of release 1.3.1 stand, and every stage's excess lies
+  within its margin at both levels.
+* Release 1.3's RTL through the same flow passed the sign-off's timing
+  checks at both levels, where the top had missed setup and one slew limit
+  with the earlier clock values, and held 500 and 499 of its 500 worst
+  paths within 5%.
+
+Release 1.3.2 is commit 8d9129d, and its release run is runs record
+release_1_3_2. One ``make signoff`` from a clean clone with an empty
+``build/`` and an empty HOME exited with 0 after 52 minutes and gave
+SIGNOFF PASS at both levels (31 checks passed), with every recorded figure
+within 2%, the kit's extra DRC rules and the project's own checks passed
+(flat timing +0.304 and +0.035 ns) and every stage's excess within its
+margin. ``signoff run --release`` gave SIGNOFF PASS at both levels, and
+``make handoff`` passed every check and wrote its manifest. The release's
+figures against release 1.3.1 are given below.
+
+=================================  ===============  ===============  ===============  ===============
+Figure                             cse_channel      cse_channel      ocalyn_cse       ocalyn_cse
+                                   1.3.1            1.3.2            1.3.1            1.3.2
+=================================  ===============  ===============  ===============  ===============
+Placed cells                       46,566           46,565           41,273           39,683
+Cell area                          765,657 µm²      765,653 µm²      712,939 µm²      695,714 µm²
+Setup slack, sign-off              +0.297 ns        +0.357 ns        +0.193 ns        +0.305 ns
+Hold slack, sign-off               +0.078 ns        +0.074 ns        +0.037 ns        +0.035 ns
+Power, typical                     59.5 mW          59.5 mW          298.2 mW         296.3 mW
+Static IR drop                     0.107%           0.107%           0.168%           0.161%
+Delay within 5%                    499              500              488              500
+=================================  ===============  ===============  ===============  ===============
+
+The top's mean ``clk`` arrival at its port registers rose from 2.324 to
+2.485 ns at the slow corner (Ocalyn-CSE Integration Notes, Section 4).
+
+2 Release 1.3.1
 ===============
 
 Release 1.3.1 mends two faults at the interfaces and one in the flow
@@ -69,7 +119,7 @@ Power, typical                     60.7 mW          59.5 mW          303.2 mW   
 Static IR drop                     0.127%           0.107%           0.170%           0.168%
 =================================  ===============  ===============  ===============  ===============
 
-2 Release 1.3
+3 Release 1.3
 =============
 
 Release 1.3 changes the function of both levels. It answers review findings
@@ -144,7 +194,7 @@ Power, typical                     61.3 mW          60.7 mW          303.6 mW   
 Static IR drop                     0.096%           0.127%           0.163%           0.170%
 =================================  ===============  ===============  ===============  ===============
 
-3 Release 1.2.2
+4 Release 1.2.2
 ===============
 
 Release 1.2.2 is commit b446c35, and its release run is runs record
@@ -203,7 +253,7 @@ hold slack. A layout of release 1.0's RTL through the same flow did not
 keep the top's placement and clock-tree margins (runs record
 layout_stage_margins, Section 5).
 
-4 Release 1.2.1
+5 Release 1.2.1
 ===============
 
 Release 1.2.1 is commit 9039c04, and its release run is runs record
@@ -258,7 +308,7 @@ Worst paths within 5% in delay     500 of 500       500 of 500
 Flat timing of both netlists gave +0.116 ns of setup slack and +0.033 ns of
 hold slack.
 
-5 Release 1.2
+6 Release 1.2
 =============
 
 Release 1.2 is commit 80cadfc, and its release run is runs record
@@ -325,7 +375,7 @@ release 1.2.1 traced to the cell library and the extraction. The partition
 sign-off excerpt is runs record signoff_cse_channel_1_2, and the top's is
 signoff_ocalyn_cse_1_2.
 
-6 Release 1.1
+7 Release 1.1
 =============
 
 Release 1.1 is commit d220c1b, and its release run is runs record
@@ -387,7 +437,7 @@ Flat timing of both netlists gave +0.170 ns of setup slack and +0.074 ns of
 hold slack. The partition sign-off excerpt is runs record
 signoff_cse_channel_1_1, and the top's is signoff_ocalyn_cse_1_1.
 
-7 Release 1.0
+8 Release 1.0
 =============
 
 Release 1.0 is commit aa92d45, and its release run is runs record

@@ -1166,7 +1166,7 @@ in two ways that can only lower the model's slack. The model's port budgets
 count from a clock outside the block that shares no clock path with it, so it
 loses the reconvergence credit that flat timing gives on the path that a port
 register shares with the reference register: at most 10% of that path under
-the 5% early and late derates, or 0.22 ns of the 2.22 ns mean clock arrival
+the 5% early and late derates, or 0.22 ns of a 2.22 ns mean clock arrival
 at the slow corner. The top's timing also derates the partitions' arcs a
 second time although their views already carry the 5%, which costs another
 5% of a partition clock-to-output arc of up to 2.8 ns, or 0.14 ns. Two
@@ -1178,7 +1178,10 @@ buffer: 22 ps at the DFE inputs when the top's root buffer stood 571 µm
 from its pin, a few picoseconds with the root beside the pin, where Section
 9 places it. Each port's setup and hold slack in the model must therefore
 lie between 0.36 ns below and 0.02 ns above the flat slack at every
-corner.
+corner. The bound was set at a mean arrival of 2.22 ns and is kept,
+although the 2.485 ns of release 1.3.2 would allow 0.39 ns. That layout's
+model lies within 0.193 ns below and 0.007 ns above (runs record
+release_1_3_2).
 
 The correlation bars are given in Section 12, and the measured correlation in
 the README.

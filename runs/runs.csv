@@ -121,3 +121,5 @@ layout_1_3_2,cse_channel,final,0.322,0.000,0.081,,0,765653,46565,RTL of 29d64eb 
 layout_1_3_2,ocalyn_cse,final,0.269,0.000,0.032,,0,695714,39683,sign-off timing setup +0.305 hold +0.035; 395 cells named by hold repair (116 delay cells) against 499; stage excess 0.919 0.453 0.053 0.004 within margins 1.61 1.32 0.18 0.07; delay 500 of 500 (488 before); clock median 1.000 (1.052 before); capacitance 51.6%
 flow_1_3_2_on_rtl_1_3,cse_channel,final,0.369,0.000,0.064,,0,767705,46736,release 1.3 RTL through the flow and clock values of db21e36 (held out); sign-off timing checks only: setup +0.419 hold +0.071; stage excess 0.683 0.268 0.008 0.004; delay 500 of 500; clock median 1.014; not kept
 flow_1_3_2_on_rtl_1_3,ocalyn_cse,final,0.197,0.000,0.022,,0,711087,41001,sign-off timing checks only: setup +0.247 hold +0.027 and every electrical limit met (the 1.3.1 clock values had failed setup by 0.046 and one slew); stage excess 0.736 0.495 0.139 0.017; delay 499 of 500 (u_fetch.write_enable to a tone memory's A_DIN[27] 6.1% late, clock median 0.955); not kept
+release_1_3_2,cse_channel,final,0.322,0.000,0.081,,0,765653,46565,make signoff from a clean clone of 8d9129d (release 1.3.2); SIGNOFF PASS with the record within 2%; sign-off setup +0.357 hold +0.074; every stage within its margin (0.717 0.077 0.035 0.011); delay 500 of 500; capacitance 60.6%; --release SIGNOFF PASS
+release_1_3_2,ocalyn_cse,final,0.269,0.000,0.032,,0,695714,39683,SIGNOFF PASS; sign-off setup +0.305 hold +0.035; flat timing setup +0.304 hold +0.035; every stage within its margin (0.919 0.453 0.053 0.004); delay 500 of 500; capacitance 51.6%; --release SIGNOFF PASS; make handoff passed (model -0.193 to +0.007 ns of flat timing)
