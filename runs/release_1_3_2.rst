@@ -217,9 +217,10 @@ port and corner, within the bound of -0.36 to +0.02 ns.
 
 A dry run of ``bash .ci/run`` on a clean clone of db21e36 with an empty
 ``HOME`` passed in 27 minutes, beside the sign-off record runs of the same
-layouts. Commit 8d9129d changes ``signoff/pending``, ``runs/`` and the
-Design Specification after it, and the flow of continuous integration
-reads the first of these.
+layouts. Commit 8d9129d changes ``signoff/pending``, which continuous
+integration reads, so a second dry run was made on a clean clone of
+541930a, which holds this record, with the machine otherwise idle. It
+passed in 26 minutes.
 
 6 Not Checked
 =============
