@@ -153,17 +153,18 @@ W2   low       With THRESH at 0x0100 a cell 12 dB above  Usage rule. THRESH is k
                of the replica.                           from release 1.3, 0x0400 before.          site cases at 0x0140.
 W3   low       The magnitude max + min/2 can be 11.8%    Accepted. The reference model makes the   partition bench, every case,
                high, more than the difference between    same choice bit for bit. Without noise    reports checked bit for bit.
-               the magnitudes of two bins midway         the bin choice leaves up to 9 kHz         Reference model test of the
-               between their centres. A cell at +12 kHz  (Ocalyn-CSE Design Specification,         search at +12 kHz in the +5
-               can report the +5 kHz bin, and the        Section 3.2). A cell at 6 dB was found    kHz bin and at +6.5 kHz in the
-               derotation then leaves 7 kHz.             in 100 of 100 draws at 7 kHz and at 8.5   +15 kHz bin. Model run
-                                                         kHz of residual, phase margin 2.88 and    residual_offset, the bin
-                                                         2.58 (5th percentile). Co-sited sites at  choice on clean cells.
-                                                         0, -3 and -6 dB were all found at 7 kHz
-                                                         (300 sectors, 1.07). At 8.5 kHz 6 of 300
-                                                         sectors, all at -6 dB, got a wrong PCI,
-                                                         which stays open. The search at 9 kHz
-                                                         has not been measured.
+               the magnitudes of two bins midway         the bin choice leaves the residual        Reference model test of the
+               between their centres. A cell at +12 kHz  offset of Ocalyn-CSE Design               search at +12 kHz in the +5
+               can report the +5 kHz bin, and the        Specification, Section 3.2. A cell at 6   kHz bin and at +6.5 kHz in the
+               derotation then leaves 7 kHz.             dB was found in 100 of 100 draws at 7     +15 kHz bin. Model run
+                                                         kHz and at 8.5 kHz of residual, phase     residual_offset, the bin
+                                                         margin 2.88 and 2.58 (5th percentile).    choice on clean cells.
+                                                         Co-sited sites at 0, -3 and -6 dB were
+                                                         all found at 7 kHz (300 sectors, 1.07).
+                                                         At 8.5 kHz 6 of 300 sectors, all at -6
+                                                         dB, got a wrong PCI, which stays open.
+                                                         The search at the largest residual of
+                                                         that section has not been measured.
 W4   high      A candidate lists every N_ID_2 detected   Fixed in release 1.1. The candidate word  reference model run
                within its 16-sample window at the peak   gives each entry's offset from the peak,  late_entries, 100 draws at each
                of the largest. An entry whose own peak   and an entry more than 2 samples from a   offset from -15 to +15 on one

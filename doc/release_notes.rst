@@ -83,9 +83,9 @@ Release 1.3.1 mends two faults at the interfaces and one in the flow
   partition's placement, clock tree, global route and detailed route, and
   1.61, 1.32, 0.18 and 0.07 ns at the top's.
 * The specifications give the overrun boundary of the design, the residual
-  offset that the bin choice leaves (up to 9 kHz, model run
-  residual_offset), the arithmetic of the transform, and twelve rules of
-  the interface that were left open.
+  offset that the bin choice leaves (Ocalyn-CSE Design Specification,
+  Section 3.2), the arithmetic of the transform, and twelve rules of the
+  interface that were left open.
 
 Two weaknesses come with the new flow. The delay
 correlation holds 499 and 488 of the 500 worst paths within 5%, against 500

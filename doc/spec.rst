@@ -306,13 +306,31 @@ Unit                  Function
 
 The bins lie 10 kHz apart, but the bin choice of the Ocalyn-CSE Interface
 Specification, Section 4.3, compares the approximate magnitudes of Section
-2.3. Removing the bin frequency of a candidate therefore leaves up to 9 kHz
-of residual offset from a clean cell within 20 kHz of the carrier, for a
-cell 1 kHz from a bin centre that is reported in the next bin beyond it
-(-6 kHz in the -15 kHz bin). Of clean cells at every 250 Hz from -20 to
-+20 kHz, 64 phases and five amplitudes, 8.0% keep more than 5 kHz (model run
-residual_offset). The rotation is folded into the transform rather than
-applied to the samples. ``cse_fetch`` writes the raw samples at their bit-reversed
+2.3, so a clean cell near a bin centre can be reported in the neighbouring
+bin on its side. Removing that bin's frequency leaves up to 9.48 kHz of
+residual offset from a clean cell within 20 kHz of the carrier at 12 to 60
+units RMS of the 8-bit input, for a cell 0.52 kHz from a bin centre at
+12.9 units RMS (-5.52 kHz in the -15 kHz bin). The figure is the largest
+that model run residual_offset finds, on a grid of 10 Hz, 0.25 units RMS
+and 1/256 turn within 2 kHz of every bin centre, refined to 1 Hz, 0.01
+units RMS and 1/1024 turn around its worst cells. The residual grows as
+the level falls, because the 6-bit samples then hold fewer steps. The
+largest residual that the grid finds in each band of level is given below.
+
+===================  ==================
+Level (units RMS)    Largest residual
+===================  ==================
+12 to 16             9.38 kHz
+16 to 24             9.24 kHz
+24 to 36             9.16 kHz
+36 to 60             9.13 kHz
+===================  ==================
+
+Of clean cells at every 250 Hz from -20 to +20 kHz, 64 phases and five
+amplitudes, 8.0% keep more than 5 kHz in the same run.
+
+The rotation is folded into the transform rather than applied to the
+samples. ``cse_fetch`` writes the raw samples at their bit-reversed
 points, and the transform works by decimation in time. The lower input of a
 butterfly in stage s (counted from 0) comes from samples 64 >> s later than
 its upper input, so stage s multiplies its twiddle by E^(64 >> s), with
