@@ -141,7 +141,10 @@ W1   medium    The equalizer Z(k) = Y_sss(k)             Fixed. The estimate of 
                                                          1.98 (equal) on one path, and from 0.15
                                                          to 0.96 and from 0.64 to 1.47 on two
                                                          paths. Wrong PCIs fell from 207, 43, 291
-                                                         and 112 of 600 to none. The cosited
+                                                         and 112 of 600 to none. Those sites
+                                                         share one N_ID_1, and sites of several
+                                                         stay open (Ocalyn-CSE Design
+                                                         Specification, Section 3.3). The cosited
                                                          bench case rose from 1.28, 1.33 and 1.30
                                                          to 2.43, 2.32 and 2.10. An N_ID_2 whose
                                                          own peak lies 5 or more samples after

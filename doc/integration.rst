@@ -312,8 +312,9 @@ entry's offset, so two entries of one candidate 6 and 9 samples late are
 logged at their own samples. Entries that the sector test adds to a
 candidate appear only in SSS beats, at the peak's sample, and a PSS beat
 lists only the N_ID_2 that passed THRESH at its sample. A weak sector's
-SSS beat can carry a wrong PCI where a second site shares its candidate
-window (Ocalyn-CSE Design Specification, Section 2.3).
+SSS beat can carry a wrong PCI through two paths, where the sectors of its
+site carry different N_ID_1, or where a second site shares its candidate
+window (Ocalyn-CSE Design Specification, Sections 2.3 and 3.3).
 
 9 Fill and Density
 ==================
@@ -388,9 +389,12 @@ Density                         no fill in the layouts; the block alone     kit'
                                 fails M1.j to M5.j, TM1.c, TM2.c and        on the layout of
                                 M2Fil.h to M5Fil.h (Section 9)              margins_2
 Wrong PCI of a weak sector      3 of 200 sectors at -6 dB through two       reference model runs
-                                paths at bin centres; 14 to 55 of some 300  sector_table and
-                                searches where a second site shares the     two_sites
-                                candidate window (Design Review, T2, T4)
+                                paths at bin centres; 14 to 55 of some 300  sector_table,
+                                searches where a second site shares the     two_sites and
+                                candidate window (Design Review, T2, T4);   sector_groups
+                                sectors at -6 dB on one path where the
+                                sectors of a site carry different N_ID_1
+                                (Design Specification, Section 3.3)
 Neighbour joining a candidate   a PSS of another N_ID_2 ending 44 samples   bench case dense
                                 after a peak reaches 0.37 of the lead and
                                 joins (Design Review, T12)

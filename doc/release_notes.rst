@@ -448,8 +448,9 @@ flow.
 The only RTL change after the freeze is the equalizer's channel estimate,
 which fixes review finding W1. Co-sited sectors at 0, -3 and -6 dB had been
 given a wrong PCI, and every sector of such sites is now found on one and
-two paths, at no added cycle. The change took the top from 21,716 to 28,731
-synthesized cells and from 56% to 67.5% of its strip.
+two paths where the sectors share N_ID_1, at no added cycle (Ocalyn-CSE
+Design Specification, Section 3.3). The change took the top from 21,716 to
+28,731 synthesized cells and from 56% to 67.5% of its strip.
 
 One ``make signoff`` from a clean clone of aa92d45 exited with 0 after 56
 minutes and gave SIGNOFF PASS at both levels with the record matched. The

@@ -200,17 +200,19 @@ add nothing.
 The sector test brings weaker sectors to a search that is limited by their
 SINR. Through two paths at a bin centre, 3 of 200 sectors at -6 dB get a
 wrong PCI from the search of a correct candidate (9 of 200 at up to 20 kHz
-from a centre), where release 1.2.2 reported none of them. Where a second
-site shares the window, the sectors of the first that the test adds are
-searched against the second site's SSS as well. Over 100 draws of two
-such sites for each spacing from 0 to 15 samples, level and pair of bins,
-the test raised the right PCIs from 99 to 150 of 600 to 245 to 278, and 14
-to 55 of some 300 searches gave a PCI of neither site, against none to 6 of
-101 to 156 without it (model run two_sites, Ocalyn-CSE Design Review,
-findings T2 and T4). Both stay open. A neighbour cell of another N_ID_2
-whose PSS ends some 44 samples after the peak fills most of the taps at p
-and can join as well, at 0.37 of the lead in the bench case dense (finding
-T12, open).
+from a centre), where release 1.2.2 reported none of them. The sectors of
+those sites share N_ID_1. Where the sectors of a site carry different
+N_ID_1, sectors at -6 dB get wrong PCIs on one path as well (Section
+3.3). Where a second site shares the window, the sectors of the first that
+the test adds are searched against the second site's SSS as well. Over 100
+draws of two such sites for each spacing from 0 to 15 samples, level and
+pair of bins, the test raised the right PCIs from 99 to 150 of 600 to 245
+to 278, and 14 to 55 of some 300 searches gave a PCI of neither site,
+against none to 6 of 101 to 156 without it (model run two_sites,
+Ocalyn-CSE Design Review, findings T2 and T4). Both stay open. A neighbour
+cell of another N_ID_2 whose PSS ends some 44 samples after the peak fills
+most of the taps at p and can join as well, at 0.37 of the lead in the
+bench case dense (finding T12, open).
 Each SSS beat carries the winner's metric, and the reference model gives
 such wrong PCIs a lower winner-to-runner-up ratio than most right ones, so
 a runner-up figure in the beat is the planned next step.
@@ -458,9 +460,11 @@ frequency offset causes, and needs twice the registers.
 The choice is confirmed by the reference model over 200 random sites for
 each case below, noise as in the top bench run test=cosited (sectors at 18,
 15 and 12 dB or three at 18 dB over noise of 3 units), cells at the bin
-centre. Each entry gives the wrong PCIs among the 600 sectors and the 5th
-percentile over the sites of the weakest sector's phase margin (the ratio of
-its metric to the best other N_ID_1's at the worst of 16 phases).
+centre. The three sectors of a site carry one N_ID_1 in this table, in the
+next one and in the site table below. Each entry gives the wrong PCIs
+among the 600 sectors and the 5th percentile over the sites of the weakest
+sector's phase margin (the ratio of its metric to the best other N_ID_1's
+at the worst of 16 phases).
 
 ===================================  ===========  ===========  ===========
 Case                                 B = 8        B = 16       B = 32
@@ -557,6 +561,21 @@ residual offset
 One path, equal, sectors 0, 2 and    7, 0.82          0, 1.50          0
 4 samples late
 ===================================  ===============  ===============  ========
+
+The sectors of a site need not share N_ID_1, and a scanner meets sites
+whose sectors do not. The search of a weak sector then sees the SSS of the
+stronger ones as well. Against the right N_ID_1 of the weak sector, the SSS
+of another sector sums to -1/127 of its own level where the two sectors
+share N_ID_1, and to -17/127, -1/127 or +15/127 where they do not. A
+stronger sector of another N_ID_1 can therefore lower the right hypothesis
+of a weak sector as well as raise a wrong one. Over 20,000 sites drawn as
+for model run sector_table, on one path at a bin centre with the sectors at
+18, 15 and 12 dB over noise of 3 units, 71 of the 20,000 sectors at -6 dB
+got a wrong PCI (0.36%) where each sector's N_ID_1 was drawn apart, and
+none where the three shared one. No sector at 0 or -3 dB got a wrong PCI
+in either draw (model run sector_groups). This limit stays open. Such sites
+have not been measured through two paths or away from a bin centre, and
+every co-sited site of the bench cases shares one N_ID_1.
 
 Each of the 28 lanes holds one m1 shift. It adds or subtracts every tone into
 a real and an imaginary accumulator of 21 bits, the sign coming from sequence
